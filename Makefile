@@ -53,10 +53,12 @@ ci-function:
 ci:
 	bash .ci/run
 
-# Every stage from the RTL to the GDS and views, then the sign-off command and the project's own checks
-signoff: gds eco views
-	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(THREADS)
-	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final
+# Every stage from the RTL to the GDS and views, then the sign-off command and the project's own checks.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: gds views
+	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -10,10 +10,9 @@ REPAIR_ODB := $(FLOW_OUT)/repair.odb
 DECAP_ODB := $(FLOW_OUT)/decap.odb
 GROUTE_ODB := $(FLOW_OUT)/groute.odb
 DROUTE_ODB := $(FLOW_OUT)/droute.odb
+ROUTED_ODB := $(FLOW_OUT)/routed/lodicule_m13.odb
 FINAL_ODB := $(FLOW_OUT)/final/lodicule_m13.odb
 FINAL_GDS := $(FLOW_OUT)/final/lodicule_m13.gds
-ECO_ODB := $(FLOW_OUT)/eco/lodicule_m13.odb
-ECO_GDS := $(FLOW_OUT)/eco/lodicule_m13.gds
 VIEWS_STAMP := $(FLOW_OUT)/views/views.done
 
 BACKEND_COMMON := flow/backend_setup.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
@@ -23,8 +22,8 @@ DECAP_INPUTS := $(REPAIR_ODB) flow/decap_spares.tcl $(BACKEND_COMMON)
 GROUTE_INPUTS := $(DECAP_ODB) flow/groute.tcl $(BACKEND_COMMON)
 DROUTE_INPUTS := $(GROUTE_ODB) flow/droute.tcl flow/route_watch.py $(BACKEND_COMMON)
 FINISH_INPUTS := $(DROUTE_ODB) flow/finish.tcl $(BACKEND_COMMON)
+ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
 GDS_INPUTS := $(FINAL_ODB) flow/gds.py
-ECO_INPUTS := $(FINAL_ODB) flow/eco.tcl flow/eco_fixes.tcl flow/route_watch.py flow/gds.py $(BACKEND_COMMON)
 VIEWS_INPUTS := $(FINAL_ODB) flow/views.tcl $(BACKEND_COMMON)
 
 .PHONY: cts repair decap groute droute finish gds eco views backend
@@ -34,16 +33,16 @@ repair: $(REPAIR_ODB)
 decap: $(DECAP_ODB)
 groute: $(GROUTE_ODB)
 droute: $(DROUTE_ODB)
-finish: $(FINAL_ODB)
+finish: $(ROUTED_ODB)
+eco: $(FINAL_ODB)
 gds: $(FINAL_GDS)
-eco: $(ECO_ODB)
 views: $(VIEWS_STAMP)
-backend: gds views eco
+backend: gds views
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when one of them differs
 $(FLOW_OUT)/%.stamp: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed "s|$(FLOW_OUT)/|FLOW_OUT/|" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/cts.stamp: $(CTS_INPUTS)
@@ -79,21 +78,22 @@ $(DROUTE_ODB): $(FLOW_OUT)/droute.stamp
 	$(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/droute.log -- \
 		$(BACKEND_OPENROAD) flow/droute.tcl || (tail -20 $(FLOW_OUT)/logs/droute.log; exit 1)
 
-$(FINAL_ODB): $(FLOW_OUT)/finish.stamp
+$(ROUTED_ODB): $(FLOW_OUT)/finish.stamp
 	$(call backend_stage,finish,flow/finish.tcl)
+
+# ECO repair and rerouting on the routed layout, then the final layout's timing on its own extraction
+$(FINAL_ODB): $(FLOW_OUT)/eco.stamp
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	EXTRACT_ODB=$(ROUTED_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco_extract.log \
+		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco_extract.log; exit 1)
+	$(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco.log -- \
+		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco.log; exit 1)
+	$(call backend_stage,final_timing,flow/final_timing.tcl)
 
 $(FINAL_GDS): $(FLOW_OUT)/gds.stamp
 	$(KLAYOUT) -r flow/gds.py -rd design=$(FLOW_OUT)/final/lodicule_m13.def -rd out=$@ \
 		-rd report=$(FLOW_OUT)/reports/gds_density.txt -rd picture=$(FLOW_OUT)/reports/final.png \
 		> $(FLOW_OUT)/logs/gds.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/gds.log; exit 1)
-
-$(ECO_ODB): $(FLOW_OUT)/eco.stamp
-	@mkdir -p $(FLOW_OUT)/eco
-	$(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco.log -- \
-		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco.log; exit 1)
-	$(KLAYOUT) -r flow/gds.py -rd design=$(FLOW_OUT)/eco/lodicule_m13.def -rd out=$(ECO_GDS) \
-		-rd report=$(FLOW_OUT)/reports/eco_density.txt > $(FLOW_OUT)/logs/eco_gds.log 2>&1 \
-		|| (tail -20 $(FLOW_OUT)/logs/eco_gds.log; exit 1)
 
 # Hand-off views: abstract, netlist and SDC in one session, then a timing view and SPEF for each corner alone
 $(VIEWS_STAMP): $(FLOW_OUT)/views.stamp

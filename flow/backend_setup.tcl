@@ -1,19 +1,25 @@
 # Back-end settings of lodicule_m13 and the steps that every back-end stage repeats
 source flow/settings.tcl
 
-# Clock tree: the kit's fanout limit of 8 holds on clock nets too
+# Clock tree: the kit's fanout limit of 8 holds on clock nets too. Leaves of buf_4 left clock pins at up to
+# 307 ps at the typical corner (limit 150), and a buffer distance of 250 um left clk_spi's root with 32 loads.
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set cts_sink_buffer sg13g2_buf_4
+set cts_sink_buffer sg13g2_buf_8
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 250
+set cts_cluster_diameter 50
+set cts_buffer_distance 150
 set macro_clock_lead 0.5
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_reach 800.0
 
-# Timing repair
+# Timing repair. Global routing's estimate read 1.4 ns better than the extracted layout, so repair there aims
+# above zero and the ECO repairs the rest on the extracted parasitics.
 set setup_margin 0.05
+set groute_setup_margin 0.1
+set groute_tns_percent 10
+set repair_slew_margin 20
+set repair_cap_margin 20
 set hold_margin 0.05
 set hold_buffer_percent 20
 
@@ -45,10 +51,22 @@ set droute_iterations 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/IHP_rcx_patterns.rules
 
+# Extraction. The kit's rules hold no via resistance, so the cuts get the values that sign-off uses, and the
+# slow and fast corners take the rules' capacitance 12% up and down, as sign-off's max and min RC do.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# ECO repair on the extracted layout
+set eco_setup_margin 0.10
+set eco_hold_margin 0.03
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # Checkpoints
+set routed_dir $out_dir/routed
 set final_dir $out_dir/final
 set view_dir $out_dir/views
-file mkdir $report_dir $final_dir $view_dir
+file mkdir $report_dir $routed_dir $final_dir $view_dir
 
 # Modes and corners. Every stage after the tree reads both modes at the slow and the fast corner, so
 # that repair sees scan shift hold as well as functional timing.
@@ -61,6 +79,41 @@ proc load_timing {{tree_built 1}} {
     foreach mode {func shift} { read_sdc -mode $mode constraints/$mode.sdc }
     foreach mode {func shift} {
         foreach corner {slow fast} { define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner) }
+    }
+    source $platform/setRC.tcl
+    set_dont_use [get_lib_cells $dont_use]
+}
+
+# Parasitics of the routed layout, one SPEF for each corner in FOLDER
+proc extract_corners {folder} {
+    global cut_resistance rcx_rules capacitance_scale
+    dict for {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+    define_process_corner -ext_model_index 0 $rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $folder/nominal.spef
+    set file [open $folder/nominal.spef]
+    set text [read $file]
+    close $file
+    dict for {corner scale} $capacitance_scale {
+        set file [open $folder/$corner.spef w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+    }
+}
+
+# Both modes at the slow and fast corners, each scene with its corner's extracted parasitics
+proc load_extracted_timing {folder} {
+    global liberty platform dont_use
+    set ::clock_tree_built 1
+    foreach corner {slow fast} {
+        foreach lib $liberty($corner) { read_liberty $lib }
+    }
+    foreach mode {func shift} { read_sdc -mode $mode constraints/$mode.sdc }
+    foreach corner {slow fast} { read_spef -name $corner $folder/$corner.spef }
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner) -spef $corner
+        }
     }
     source $platform/setRC.tcl
     set_dont_use [get_lib_cells $dont_use]

@@ -1,13 +1,31 @@
-# Scripted ECO on the routed database: the fixes in flow/eco_fixes.tcl, then incremental routing (openroad)
+# ECO on the routed database: repair on the extracted layout, the listed fixes, incremental routing, antenna
+# repair and fill (openroad)
 source flow/backend_setup.tcl
 set_thread_count $threads
-read_db $final_dir/$top.odb
-load_timing 1
+read_db $routed_dir/$top.odb
 set block [ord::get_db_block]
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
 
-# Nets whose pins the fixes change, rerouted at the end
+# Timing of the routed layout on the parasitics that flow/extract.tcl wrote
+load_extracted_timing $eco_dir
+report_stage_timing routed
+report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $report_dir/routed_paths.txt
+
+# Cells and connections before the edits
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    return [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+}
+set before_insts {}
+foreach inst [$block getInsts] { dict set before_insts [$inst getName] [instance_state $inst] }
+set before_nets {}
+foreach net [$block getNets] { dict set before_nets [$net getName] [net_pins $net] }
+
+# Nets that the listed fixes touch
 set touched {}
 set fixes 0
 
@@ -16,8 +34,7 @@ proc touch_pin {pin} {
     if {$net ne "NULL"} { lappend ::touched [sta::get_full_name $net] }
 }
 
-# A delay cell or buffer ahead of the listed load pins of one net. Each corner has its own copy of a lib cell,
-# and the commands take one.
+# A delay cell or buffer ahead of the listed load pins of one net
 proc hold_buffer {cell pins} {
     set name eco_[incr ::fixes]
     foreach pin $pins { touch_pin $pin }
@@ -32,44 +49,93 @@ proc resize {instance cell} {
     replace_cell [get_cells $instance] [lindex [get_lib_cells $cell] 0]
 }
 
-# Only new and resized cells may move
+# Slew, capacitance and fanout, then setup, then hold, on the extracted parasitics. A net that the resizer
+# makes has no parasitics until the next extraction and is timed by a wire load model, which made its
+# rebuffering fail, so setup is repaired by sizing and pin swaps only. Those keep the extracted wires.
 remove_fillers
 global_route -start_incremental
-set fixed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
-    }
-}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 source flow/eco_fixes.tcl
-foreach inst $fixed { $inst setPlacementStatus PLACED }
-set touched [lsort -unique $touched]
 
-if {$fixes} {
-    detailed_placement
-    foreach name $touched {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Only new and resized cells may move
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+            && [dict get $before_insts $name] eq [instance_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
-    global_route -end_incremental
-    set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-} else {
-    global_route -end_incremental
-    puts "no fixes listed, routing left as it was"
 }
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets with a new pin, a lost pin or a moved or resized cell lose their wires and are routed again
+set changed_insts 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [instance_state $inst]} continue
+    incr changed_insts
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} { lappend touched [[$pin getNet] getName] }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} { lappend touched $name }
+}
+
+# The spares' tie nets are routed again too: the first routing of r07 left three of them with an open pin
+foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} { lappend touched [$net getName] }
+}
+set touched [lsort -unique $touched]
+set rerouted 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+puts "ECO: $changed_insts cells new, moved or resized, $rerouted nets rerouted"
+global_route -end_incremental -allow_congestion
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+
+# Antennas on the new wires: diodes where the ratio is broken, then the router again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+    incr rounds
+}
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+# Plain fill only: decap cells as fill break M1.b next to routed wires
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_stage_timing eco
-set file [open $report_dir/eco.txt w]
-puts $file "fixes $fixes"
-puts $file "nets_rerouted [llength $touched]"
+drt::check_drc -output_file $report_dir/eco_drc_final.rpt
+set markers 0
+set file [open $report_dir/eco_drc_final.rpt]
+foreach line [split [read $file] \n] { if {[string match "violation type:*" $line]} { incr markers } }
 close $file
 
-write_db $eco_dir/$top.odb
-write_def $eco_dir/$top.def
-write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $eco_dir/$top.v
+write_db $final_dir/$top.odb
+write_def $final_dir/$top.def
+write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final_dir/$top.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
+
+set file [open $report_dir/eco.txt w]
+puts $file "fixes_listed $fixes"
+puts $file "cells_changed $changed_insts"
+puts $file "nets_rerouted $rerouted"
+puts $file "antenna_rounds $rounds"
+puts $file "router_violations $markers"
+puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
+close $file
+puts [exec cat $report_dir/eco.txt]

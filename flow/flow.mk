@@ -39,7 +39,7 @@ place: $(PLACE_ODB)
 # A stage's digest file is rewritten only when the content of its inputs differs, so dates alone redo nothing
 $(FLOW_OUT)/%.digest: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed "s|$(FLOW_OUT)/|FLOW_OUT/|" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_OUT)/synth.digest: $(SYNTH_INPUTS)

@@ -59,12 +59,12 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 # Repair with global route parasitics, then put moved cells back on the routes
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_tns_percent -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

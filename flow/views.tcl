@@ -17,13 +17,11 @@ if {![info exists ::env(VIEW_CORNER)]} {
     exit
 }
 
-# One corner. The kit's extraction rules have one corner, so every SPEF comes from the same nominal rules.
+# One corner, on the parasitics that flow/final_timing.tcl extracted for it
 set corner $::env(VIEW_CORNER)
+set spef [dict get {slow slow typ nominal fast fast} $corner]
 foreach lib $liberty($corner) { read_liberty $lib }
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $view_dir/${top}_$corner.spef
-read_spef $view_dir/${top}_$corner.spef
+read_spef $final_dir/$spef.spef
+file copy -force $final_dir/$spef.spef $view_dir/${top}_$corner.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib

@@ -49,12 +49,12 @@ proc resize {instance cell} {
     replace_cell [get_cells $instance] [lindex [get_lib_cells $cell] 0]
 }
 
-# Slew, capacitance and fanout, then setup, then hold, on the extracted parasitics. A net that the resizer
-# makes has no parasitics until the next extraction and is timed by a wire load model, which made its
-# rebuffering fail, so setup is repaired by sizing and pin swaps only. Those keep the extracted wires.
+# Setup, then hold, on the extracted parasitics. A net that the resizer makes has no parasitics until the next
+# extraction and is timed by a wire load model: on r07 the fanout and long-wire buffers of repair_design then
+# routed at up to 4 ns of slew and cost 0.65 ns of setup. Setup is therefore repaired by sizing and pin swaps,
+# which keep the extracted wires, and only hold repair adds buffers, on short nets beside their loads.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -109,7 +109,7 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iter
 # Antennas on the new wires: diodes where the ratio is broken, then the router again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
     incr rounds
 }

@@ -63,7 +63,9 @@ own checks (`make own-checks`). It takes hours and runs outside CI.
 | make target | what it does |
 |---|---|
 | `synth`, `floorplan`, `pdn`, `place` | front of the flow, one Tcl script and one checkpoint per stage in build/flow |
-| `cts`, `repair`, `decap`, `groute`, `droute`, `finish`, `gds`, `eco` | back of the flow to the final GDS and the ECO stage |
+| `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | back of the flow to the routed checkpoint in build/flow/routed |
+| `eco` | ECO on the routed layout with sign-off's extraction: setup sizing, hold, antennas, fill; writes build/flow/final |
+| `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |

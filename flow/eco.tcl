@@ -52,8 +52,9 @@ proc resize {instance cell} {
 # Setup, then hold, on the extracted parasitics. A net that the resizer makes has no parasitics until the next
 # extraction and is timed by a wire load model: on r07 the fanout and long-wire buffers of repair_design then
 # routed at up to 4 ns of slew and cost 0.65 ns of setup. Setup is therefore repaired by sizing and pin swaps,
-# which keep the extracted wires, and only hold repair adds buffers, on short nets beside their loads.
-remove_fillers
+# which keep the extracted wires, and only hold repair adds buffers, on short nets beside their loads. Only the
+# plain fill comes out first: remove_fillers also takes the decap cells, which left the release run with none.
+foreach inst [instances_of sg13g2_fill_*] { odb::dbInst_destroy $inst }
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning

@@ -108,3 +108,13 @@ something are beside this file.
      - 0 router; not run
      - 2.215
      - r07
+   * - release run
+     - S3 staging, BIST kept
+     - GDS, whole sign-off run
+     - -1.822
+     - -56.4
+     - +0.033
+     - 0
+     - 0 router; drc and lvs pass
+     - 2.244
+     - r08

@@ -8,43 +8,48 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of run r07: the pad ring with its bond pads, the two stacks of four macros at the south corners,
-u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
+The routed chip of the release run r08: the pad ring with its bond pads, the two stacks of four macros at the south
+corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
-review or a failing test. The chip is routed with no router violation and gives a GDS, but setup, hold, electrical,
-clock slew, antenna and fill density still miss. Every miss stands in `signoff/pending`, and the runs are in `runs/`.
+review or a failing test. `make signoff` from a clean checkout (run r08) reaches the GDS and a whole sign-off run
+in both modes. DRC, LVS, gate-level simulation, hold and antennas pass. Setup, electrical limits, clock slew at the
+typical corner and three spare tie nets still miss. Every miss stands in `signoff/pending`, and the runs are in
+`runs/`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.22 Mb/s | sign-off bench |
-| Bench on the RTL | every run passes | 6 of 6 runs, 36 s | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r08 |
+| Bench on the RTL | every run passes | 6 of 6 runs | r08 |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r08 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | r08 |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r08 |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
-| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um | r07 |
-| Placed setup, slow corner, ideal clocks | WNS no worse than -0.37 ns | -0.001 ns (r04: -0.404 ns) | r04, r07 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-2.234 ns**, 1,528 endpoints | r07 |
-| Hold, slow and fast corners, 50 ps | WNS >= 0 | **-0.098 ns** at the fast corner, 21 endpoints | r07 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r07 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass | r07 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 0.97% (11.6 mV, 102.4 mW) | r07 |
-| Decap between the core rails | at least 300 pF, spread | 305.7 pF, quarters 0.91 to 1.09 of the mean | r07 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.85%, 193.9 um | r07 |
-| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r07 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r07 |
-| Antenna | clean | **28 nets** over the ratio | r07 |
-| DRC | clean, fill legal | **density rules only** (Activ, GatPoly, Metal1 to Metal5 fill) | r05 |
-| LVS | clean | 25 of 25 items pass | r05 |
+| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 60.28% final | r07, r08 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-1.822 ns**, 115 endpoints, TNS -56.4 ns (r07: -2.234 ns) | r08 |
+| Hold, every mode and corner | WNS >= 0 | +0.033 ns (shift, fast corner) | r08 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r08 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass | r08 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **35 pins over 2.5 ns of slew, 10 buffers over 600 fF**; fanout passes | r08 |
+| Clock pin slew at the typical corner | at most 150 ps | **398 ps, 107 of 11,353 pins** | r08 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.08% (12.9 mV, 112.9 mW) | r08 |
+| Decap between the core rails | at least 300 pF, spread | **0.0 pF in the final layout of r08a**, which the ECO had removed; 359.6 pF placed before routing | r08 |
+| Spare cells | at least 1.5%, every point within 200 um | 2.82%, 193.9 um | r08 |
+| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r08 |
+| MBIST on the netlist | every port | clean run passes, both faulted ports found | r08 |
+| Antenna | clean | 0 nets | r08 |
+| DRC | clean, fill legal | 0 violations | r08 |
+| LVS | clean | 25 of 25 items pass | r08 |
 
-Figures in bold miss. drc and lvs were run on r05 and not yet on r07, and gate-level simulation has not been run
-on a routed netlist.
+Figures in bold miss. The r08 figures come from its first pass (r08a), whose ECO stage had dropped the decap
+cells; `runs/r08_release_run.rst` gives the details and the rerun.
 
 One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
-above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. That row starts with 'tool:',
-and the routing-layer check of `scripts/check_floorplan.py` stands in for it (signals on Metal2 to Metal5).
+above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff
+1.6d and still fails. That row starts with 'tool:', and the routing-layer check of `scripts/check_floorplan.py`
+stands in for it (signals on Metal2 to Metal5).
 
 ## Running it
 
@@ -58,7 +63,8 @@ placement with its constraint and macro checks (`make ci-place`), runs `signoff 
 and holds it to the floorplan and scan targets (`make check-floorplan`).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
-own checks (`make own-checks`). It takes hours and runs outside CI.
+own checks (`make own-checks`). On 8 threads the flow takes about 80 minutes and the sign-off run about 70, most of
+it DRC. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv`.
 
 | make target | what it does |
 |---|---|

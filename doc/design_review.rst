@@ -49,7 +49,8 @@ testbench build does not enable them.
        ``rst_n``, and after each soft reset into its own macros (256 cycles). The engines stay in reset until it
        ends, and it counts in each reset's length.
      - ``+test=spi``: every counter read right after ``rst_n``. Assertion ``sweep_alone``. The four-state Icarus
-       run (``make own-checks``). The gate-level run from all ones is not written yet.
+       run (``make own-checks``). The sign-off command's gate-level runs from random state and from all ones (12 of 12
+       in run r08).
    * - R4
      - ``rx_m12`` can complete four DS1 bytes in one visit, because the four DS1s of a DS2 move almost in step, and
        up to 28 in one rotation of a DS3, against one write per cycle on the store's port A.

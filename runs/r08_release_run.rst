@@ -69,12 +69,13 @@ sign-off's figures to the picosecond.
      - -407.4
      - -0.086 (shift)
      - before the ECO
-   * - ECO, extracted
-     - 26
-     - -1.822
-     - -56.4
-     - +0.033
-     - 712 cells sized up, 233 pin swaps, 34 hold buffers, 1,664 nets rerouted, two antenna rounds, 0 violations
+   * - ECO, extracted (rerun)
+     - 30
+     - -1.866
+     - -52.2
+     - +0.034
+     - 637 cells new or moved, 1,664 nets rerouted, one antenna round, 0 violations; r08a gave -1.822 ns
+       without the decap cells
    * - GDS
      - 4
      -
@@ -93,33 +94,33 @@ buffers were timed by a wire load model until the next extraction, routed at up 
 Sign-off
 --------
 
-Figures are from the whole run of r08a. The ECO rerun changes only the decap cells and the routes beside them, and
-its figures replace these once it ends.
+Figures are from the whole run of the rerun (r08), which ended SIGNOFF OPEN: 24 checks passed and every miss
+stands in ``signoff/pending``. The run wrote ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - r07 (groups)
-     - r08a (whole run)
+     - r08 (whole run)
    * - setup WNS, func slow
      - -2.234 ns, 1,528 endpoints, TNS -1,041 ns
-     - **-1.822 ns**, 115 endpoints, TNS -56.4 ns
+     - **-1.866 ns**, 113 endpoints, TNS -52.2 ns
    * - hold WNS
      - -0.098 ns, 21 endpoints
-     - +0.033 ns (shift fast)
+     - +0.034 ns (shift fast)
    * - electrical
      - 1 of 19
-     - **11 of 19**: 35 pins over 2.5 ns of slew, 10 buffers over 600 fF
+     - **11 of 19**: 32 pins over 2.5 ns of slew, 10 buffers over 600 fF
    * - clocks
      - 307 ps, 414 pins
-     - **398 ps at the typical corner, 107 pins** (limit 150 ps)
+     - **398 ps at the typical corner, 102 pins** (limit 150 ps)
    * - parasitics
      - 3 spare tie nets
      - **the same 3 nets**, also after the ECO routed them again
    * - antenna
      - 28 nets
-     - 0 nets (the check failed only on its stale pending row)
+     - 0 nets
    * - routing
      - top_layer only
      - top_layer only (a 'tool:' row)
@@ -131,7 +132,7 @@ its figures replace these once it ends.
      - 12 of 12, synthesized and final netlists, from three random starts and all ones
    * - power, ir
      - 102.4 mW, 0.97%
-     - 112.9 mW, 1.08% (12.9 mV), limit 1.6%
+     - 112.9 mW, 1.05% (12.6 mV), limit 1.6%
    * - bench, coverage, mutants
      - pass
      - pass: 134.217 Mb/s, lines 97.5%, branches 95.3%, mutants 86.7% and 80.0%
@@ -142,26 +143,25 @@ its figures replace these once it ends.
 
 .. code-block:: text
 
-   fail setup/func/slow_1p08V_125C: -1.8224 ns (at least 0), u_core/u_rx_drop/scan_trib[1]$_DFFE_PN0N_/Q to
-        u_core/u_rx_store1.u_macro/B_MEN; 115 of 24388 endpoints miss, by 56.41 ns in all
-   fail slew/func/typ_1p20V_25C: 397.91 ps (at most 150),
-        u_core/g_sts_add_fifo[0].u_fifo.g_w_ptr_sync[4].u_sync.meta_q$_DFF_PN0_/CLK; 107 of 11353 pins over
-   SIGNOFF FAIL lodicule_m13 (not signed off): 23 passed; failed: antenna, slack; open: routing, parasitics,
-        clocks, electrical
+   fail setup/func/slow_1p08V_125C: -1.8655 ns (at least 0), u_core/u_tx_m12/s2_ds3[0]$_DFF_PN0_/Q to
+        u_core/u_tx_m12/push_bits[0]$_DFF_PN0_/D; 113 of 24388 endpoints miss, by 52.2 ns in all
+   fail slew/func/typ_1p20V_25C: 397.96 ps (at most 150),
+        u_core/g_sts_add_fifo[0].u_fifo.g_w_ptr_sync[4].u_sync.meta_q$_DFF_PN0_/CLK; 102 of 11353 pins over
+   SIGNOFF OPEN lodicule_m13 (not signed off): 24 passed; open: routing, parasitics, slack, clocks, electrical
 
-The verdict is FAIL rather than OPEN only because the hold and antenna rows of ``signoff/pending`` were still in
-place when the run read them. Both checks passed, and both rows are gone. The run wrote ``runs/signoff.csv``.
+r08a ended SIGNOFF FAIL only because the hold and antenna rows of ``signoff/pending`` were still in place when it
+read them. Both checks passed there too, and both rows are gone.
 
-The project's own checks on r08a: scan shift through all eight chains (1,418 and 1,419 flops, 256 bits each at
-25 MHz), the four-state run (6,913 samples, no unknown control output), MBIST on the netlist, utilization (52.64%
-at the floorplan, 60.28% final), spares (2,106 cells, 2.82%, reach 193.9 um) and the clock report passed.
-check-decap failed (0.0 pF), which led to the ECO fix above.
+The project's own checks on r08 all pass: scan shift through all eight chains (1,418 and 1,419 flops, 256 bits
+each at 25 MHz), the four-state run (no unknown control output), MBIST on the netlist, utilization (52.64% at the
+floorplan, 60.28% final), decap (10,295 cells, 328.4 pF), spares (2,106 cells, 2.82%, reach 193.9 um) and the
+clock report. On r08a check-decap had failed with 0.0 pF, which led to the ECO fix above.
 
 Misses by class
 ---------------
 
 Timing
-  Setup misses by 1.82 ns on 115 endpoints. They are the read enables of the rx stores (from rx_drop's
+  Setup misses by 1.87 ns on 113 endpoints. They are tx_m12's DS2 bit build and the read enables of the rx stores (from rx_drop's
   tributary scan) and tx_m12 paths with long single-gate nets. The next step is buffering in the ECO, with a
   second extraction after it, and keeping logic out of the macro channels.
 
@@ -169,7 +169,7 @@ Electrical
   Slew and capacitance misses are on the same long nets, which repair before routing saw shorter.
 
 Clocks
-  The typical-corner clock slew limit of 150 ps is missed on 107 pins, down from 414. The buf_8 leaves helped.
+  The typical-corner clock slew limit of 150 ps is missed on 102 pins, down from 414. The buf_8 leaves helped.
   The worst pins are synchronizers and FIFO flops of the clk_tb tree near the north edge.
 
 Parasitics

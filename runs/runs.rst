@@ -111,9 +111,9 @@ something are beside this file.
    * - release run
      - S3 staging, BIST kept
      - GDS, whole sign-off run
-     - -1.822
-     - -56.4
-     - +0.033
+     - -1.866
+     - -52.2
+     - +0.034
      - 0
      - 0 router; drc and lvs pass
      - 2.244

@@ -28,14 +28,14 @@ typical corner and three spare tie nets still miss. Every miss stands in `signof
 | Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r08 |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
 | Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 60.28% final | r07, r08 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-1.822 ns**, 115 endpoints, TNS -56.4 ns (r07: -2.234 ns) | r08 |
-| Hold, every mode and corner | WNS >= 0 | +0.033 ns (shift, fast corner) | r08 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-1.866 ns**, 113 endpoints, TNS -52.2 ns (r07: -2.234 ns) | r08 |
+| Hold, every mode and corner | WNS >= 0 | +0.034 ns (shift, fast corner) | r08 |
 | Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r08 |
 | Crossings, equivalence, RTL against netlist, structure | pass | pass | r08 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **35 pins over 2.5 ns of slew, 10 buffers over 600 fF**; fanout passes | r08 |
-| Clock pin slew at the typical corner | at most 150 ps | **398 ps, 107 of 11,353 pins** | r08 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.08% (12.9 mV, 112.9 mW) | r08 |
-| Decap between the core rails | at least 300 pF, spread | **0.0 pF in the final layout of r08a**, which the ECO had removed; 359.6 pF placed before routing | r08 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **32 pins over 2.5 ns of slew, 10 buffers over 600 fF**; fanout passes | r08 |
+| Clock pin slew at the typical corner | at most 150 ps | **398 ps, 102 of 11,353 pins** | r08 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.05% (12.6 mV, 112.9 mW) | r08 |
+| Decap between the core rails | at least 300 pF, spread | 328.4 pF (10,295 cells) | r08 |
 | Spare cells | at least 1.5%, every point within 200 um | 2.82%, 193.9 um | r08 |
 | Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r08 |
 | MBIST on the netlist | every port | clean run passes, both faulted ports found | r08 |
@@ -43,8 +43,9 @@ typical corner and three spare tie nets still miss. Every miss stands in `signof
 | DRC | clean, fill legal | 0 violations | r08 |
 | LVS | clean | 25 of 25 items pass | r08 |
 
-Figures in bold miss. The r08 figures come from its first pass (r08a), whose ECO stage had dropped the decap
-cells; `runs/r08_release_run.rst` gives the details and the rerun.
+Figures in bold miss. The whole sign-off run of r08 ended SIGNOFF OPEN (24 checks passed), and the project's own
+checks all pass. `runs/r08_release_run.rst` gives the details, including a first pass whose ECO stage had dropped
+the decap cells.
 
 One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
 above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff

@@ -13,6 +13,17 @@ set macro_clock_lead 0.5
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_reach 800.0
 
+# Wire estimates for repair. The platform's layer capacitances put Metal5 at 0.086 fF/um, half of what the
+# extraction gives, so long nets, which the router takes up to Metal4 and Metal5, were estimated light and left
+# unbuffered. These are a least-squares fit of the nominal extraction of r08 (3,441 nets over 300 um, from the
+# routed DEF's lengths by layer), in pF/um; each scene scales them as its corner's extraction does, and vias take
+# the cut resistance that extraction uses. Placement estimates take the mean of the fit.
+set estimate_layer_capacitance {Metal2 1.472e-4 Metal3 1.665e-4 Metal4 1.736e-4 Metal5 1.615e-4}
+set estimate_wire_capacitance 1.65e-4
+
+# Longest net that repair_design leaves unbuffered, in um: r08 routed single gates into 1 to 1.6 mm of wire
+set repair_max_wire 700
+
 # Timing repair. Global routing's estimate read 1.4 ns better than the extracted layout, so repair there aims
 # above zero and the ECO repairs the rest on the extracted parasitics.
 set setup_margin 0.05
@@ -81,7 +92,36 @@ proc load_timing {{tree_built 1}} {
         foreach corner {slow fast} { define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner) }
     }
     source $platform/setRC.tcl
+    set_estimate_rc
     set_dont_use [get_lib_cells $dont_use]
+}
+
+# Layer and via RC of the wire estimates, each scene at its corner's scale of the extraction. Layer resistances
+# stay those of the platform's setRC.tcl, read from it.
+proc set_estimate_rc {} {
+    global estimate_layer_capacitance estimate_wire_capacitance capacitance_scale cut_resistance platform
+    set resistance {}
+    set file [open $platform/setRC.tcl]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> layer res]} { dict set resistance $layer $res }
+        if {[regexp {^set_wire_rc -signal -resistance (\S+)} $line -> res]} { set wire_resistance $res }
+    }
+    close $file
+    foreach scene [sta::scenes] {
+        set name $scene
+        set scale 1.0
+        dict for {corner factor} $capacitance_scale { if {[string match *_$corner $name]} { set scale $factor } }
+        dict for {layer cap} $estimate_layer_capacitance {
+            set_layer_rc -layer $layer -resistance [dict get $resistance $layer] -capacitance [expr {$cap * $scale}] \
+                -corner $name
+        }
+        dict for {via ohms} $cut_resistance {
+            if {$via eq "Cont"} continue
+            set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}] -corner $name
+        }
+        set_wire_rc -signal -resistance $wire_resistance -capacitance [expr {$estimate_wire_capacitance * $scale}] \
+            -corner $name
+    }
 }
 
 # Parasitics of the routed layout, one SPEF for each corner in FOLDER

@@ -37,6 +37,188 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf clock nets (with register clock pins among their loads) whose loads lie on both sides of a macro: r08 routed such leaf nets around the macro's end, up to
+# 300 um out of their way, and their far sinks reached 400 ps of slew at the typical corner (limit 150). The loads
+# that a straight line from the driver reaches only across a macro go to a copy of the driver placed among them,
+# fed from the driver's own input net while that has fewer than 8 loads, else from the net itself.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc pin_centre {pin} {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+# Does the segment from (x1 y1) to (x2 y2) pass through a macro's box?
+proc crosses_macro {x1 y1 x2 y2} {
+    foreach box $::macro_boxes {
+        set t0 0.0
+        set t1 1.0
+        set dx [expr {$x2 - $x1}]
+        set dy [expr {$y2 - $y1}]
+        set inside 1
+        foreach {p q} [list [expr {-$dx}] [expr {$x1 - [$box xMin]}] $dx [expr {[$box xMax] - $x1}] \
+                            [expr {-$dy}] [expr {$y1 - [$box yMin]}] $dy [expr {[$box yMax] - $y1}]] {
+            if {$p == 0} {
+                if {$q < 0} { set inside 0; break }
+            } else {
+                set t [expr {double($q) / $p}]
+                if {$p < 0} { set t0 [expr {max($t0, $t)}] } else { set t1 [expr {min($t1, $t)}] }
+                if {$t0 > $t1} { set inside 0; break }
+            }
+        }
+        if {$inside} { return 1 }
+    }
+    return 0
+}
+proc load_count {net} {
+    set count 0
+    foreach pin [$net getITerms] { if {[$pin isInputSignal]} { incr count } }
+    return $count
+}
+set splits 0
+set split_log {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} continue
+    lassign [pin_centre $driver] dx dy
+    set far {}
+    set loads 0
+    set registers 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        incr loads
+        if {[[$pin getMTerm] getName] in {CLK GATE}} { incr registers }
+        if {[[[$pin getInst] getMaster] isBlock]} continue
+        lassign [pin_centre $pin] px py
+        if {[crosses_macro $dx $dy $px $py]} { lappend far $pin }
+    }
+    if {!$registers || ![llength $far] || [llength $far] == $loads} continue
+    set sx 0.0
+    set sy 0.0
+    foreach pin $far {
+        lassign [pin_centre $pin] px py
+        set sx [expr {$sx + $px}]
+        set sy [expr {$sy + $py}]
+    }
+    set feed [[$driver_inst findITerm A] getNet]
+    if {$feed eq "NULL" || [load_count $feed] >= 8} { set feed $net }
+    set name clkbuf_split_[incr splits]
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    set out [odb::dbNet_create $block clknet_split_$splits]
+    $out setSigType CLOCK
+    foreach pin $far {
+        $pin disconnect
+        $pin connect $out
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    lappend split_log [format "%s: %d of %d loads to %s, fed from %s" [$net getName] [llength $far] $loads $name [$feed getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Clock gates: the tree builder hangs each gate at the leaves of the register tree and builds the gate's own
+# tree below it, so that in r08 the gated registers of the M12 units took their clock 0.65 ns before the others
+# (2.8 against 3.45 ns at the slow corner). Each gate's input gets a chain of buffers until the mean arrival of the
+# registers below it meets the mean of the registers that no gate drives. Gates on one leaf net share a chain, set
+# by the earliest of them.
+proc is_repeater {inst} { return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] }
+proc is_gate {inst} { return [expr {[$inst findITerm GCLK] ne "NULL"}] }
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { return [$term getNet] }
+    }
+    return NULL
+}
+# Register clock pins below a net: through repeaters, and through gates only if asked
+proc clock_sinks {net through_gates} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[is_repeater $inst]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} { lappend pending $next }
+            } elseif {[is_gate $inst]} {
+                if {$through_gates && [[$term getMTerm] getName] eq "CLK"} { lappend pending [[$inst findITerm GCLK] getNet] }
+            } elseif {[[$term getMTerm] getName] eq "CLK"} {
+                lappend sinks $term
+            }
+        }
+    }
+    return $sinks
+}
+proc term_arrival {term} {
+    return [expr {[get_property [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]] arrival_max_rise]}]
+}
+proc mean_arrival {terms} {
+    set sum 0.0
+    foreach term $terms { set sum [expr {$sum + [term_arrival $term]}] }
+    return [expr {$sum / max(1, [llength $terms])}]
+}
+set_cmd_units -time ns
+set gate_buffer sg13g2_buf_4
+set gate_tolerance 0.08
+set gate_chains {}
+set gate_log {}
+foreach {name pins} $macro_pins { set root_net [$block findNet [lindex $pins 0 1]]; break }
+set free_mean [mean_arrival [clock_sinks $root_net 0]]
+# Each leaf net that feeds gates: its gates and the arrival that they need
+set need_of {}
+set gates_of {}
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set clk [$inst findITerm CLK]
+    set leaf [$clk getNet]
+    if {$leaf eq "NULL"} continue
+    set below [clock_sinks [[$inst findITerm GCLK] getNet] 1]
+    if {![llength $below]} continue
+    set need [expr {[term_arrival $clk] + $free_mean - [mean_arrival $below]}]
+    set key [$leaf getName]
+    if {![dict exists $need_of $key] || $need < [dict get $need_of $key]} { dict set need_of $key $need }
+    dict lappend gates_of $key [$inst getName]
+}
+proc gate_clock_pins {names} {
+    return [lmap name $names {[[ord::get_db_block] findInst $name] findITerm CLK}]
+}
+proc earliest {terms} {
+    set now 1e9
+    foreach term $terms { set now [expr {min($now, [term_arrival $term])}] }
+    return $now
+}
+set gate_stages 0
+for {set round 0} {$round < 10} {incr round} {
+    set added 0
+    dict for {key gates} $gates_of {
+        if {[dict get $need_of $key] - [earliest [gate_clock_pins $gates]] < $gate_tolerance} continue
+        set stage gate_delay_[incr gate_stages]
+        insert_buffer -buffer_cell [lindex [get_lib_cells $gate_buffer] 0] \
+            -load_pins [lmap name $gates {sta::find_pin $name/CLK}] -buffer_name $stage -net_name ${stage}_net
+        set stage_net [[[$block findInst [lindex $gates 0]] findITerm CLK] getNet]
+        $stage_net setSigType CLOCK
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+dict for {key gates} $gates_of {
+    lappend gate_log [format "%s: %d gates, need %.3f ns, now %.3f ns" $key [llength $gates] [dict get $need_of $key] \
+        [earliest [gate_clock_pins $gates]]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Latest rising arrival at a pin, in ns
 proc rise_arrival {name} {
     sta::worst_slack_cmd max
@@ -157,6 +339,7 @@ foreach pass {1 2 3} {
     }
     set placed $next
 }
+
 estimate_parasitics -placement
 
 # Record: register latency, macro clock pin arrivals and the tree's size
@@ -172,6 +355,10 @@ foreach item $placed {
     }
 }
 puts $file "macro buffer inputs moved after measuring: $moved"
+puts $file [format "clock gates: registers free of gates at %.3f ns (slow, mean), %d delay buffers ahead of gates" $free_mean $gate_stages]
+foreach line $gate_log { puts $file "  $line" }
+puts $file "clock nets split across a macro: $splits"
+foreach line $split_log { puts $file "  $line" }
 set count 0
 foreach inst [$block getInsts] { if {[string match clk* [$inst getName]] || [string match macro_clkbuf* [$inst getName]]} { incr count } }
 puts $file "clock buffers $count"

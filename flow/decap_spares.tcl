@@ -72,25 +72,29 @@ set logic [logic_cells]
 set needed [expr {int(ceil($spare_share * 1.1 * $logic / (1.0 - $spare_share)))}]
 set repeats [expr {int(ceil(double($needed) / ($columns * $rows * $recipe_size)))}]
 
+# Each spare cell has a tie cell of its own beside it. r08 tied a whole cluster (55 pins) to one tie cell, and the
+# extraction of three of those nets, whose routes closed loops, left islands of pins unjoined to the tie.
 set low_master [$db findMaster [lindex $tie_low 0]]
 proc add_cluster {name x y} {
     global block db dbu low_master tie_low spare_recipe repeats
-    set tie [odb::dbInst_create $block $low_master ${name}_tie]
-    set low [odb::dbNet_create $block ${name}_low]
-    [$tie findITerm [lindex $tie_low 1]] connect $low
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    set members [list $tie]
+    set members {}
     set index 0
     for {set repeat 0} {$repeat < $repeats} {incr repeat} {
         dict for {master count} $spare_recipe {
             for {set copy 0} {$copy < $count} {incr copy} {
                 set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_[incr index]]
+                set cell_x [expr {$x + ($index % 6 - 3) * 8 * $dbu}]
+                set cell_y [expr {$y + ($index / 6 - 2) * 4 * $dbu}]
+                set tie [odb::dbInst_create $block $low_master ${name}_${index}_tie]
+                set low [odb::dbNet_create $block ${name}_${index}_low]
+                [$tie findITerm [lindex $tie_low 1]] connect $low
                 foreach pin [$inst getITerms] {
                     if {[$pin isInputSignal]} { $pin connect $low }
                 }
-                $inst setLocation [expr {$x + ($index % 6 - 3) * 8 * $dbu}] [expr {$y + ($index / 6 - 2) * 4 * $dbu}]
+                $inst setLocation $cell_x $cell_y
                 $inst setPlacementStatus PLACED
+                $tie setLocation [expr {$cell_x + 6 * $dbu}] $cell_y
+                $tie setPlacementStatus PLACED
                 lappend members $inst
             }
         }
@@ -147,7 +151,7 @@ while {$farthest > $spare_reach && $extra < 12} {
     detailed_placement
     lassign [farthest_point $clusters] farthest x y
 }
-set spares [concat {*}[lmap members $clusters {lrange $members 1 end}]]
+set spares [concat {*}$clusters]
 global_connect
 
 # Gates of the spares are dont_touch so that repair leaves them alone, and the flops are left free because a

@@ -59,7 +59,7 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 # Repair with global route parasitics, then put moved cells back on the routes
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion

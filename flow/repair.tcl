@@ -27,7 +27,7 @@ foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis $held
 }
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire
 set_mode func
 set_case_analysis 0 $held
 set_mode shift

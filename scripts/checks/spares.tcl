@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Spares are named by the decap and spare stage as spare_COLUMN_ROW_N or spare_extra_K_N, each cluster with
-# its tie cell spare_..._tie. The denominator is every instance of the netlist: all but fill and decap cells.
+# Spares are named by the decap and spare stage as spare_COLUMN_ROW_N or spare_extra_K_N, each with its own
+# tie cell spare_..._N_tie. The denominator is every instance of the netlist: all but fill and decap cells.
 set failures {}
 set instances 0
 set spares 0
@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(fill|decap)} $master]} continue
     incr instances
-    if {![regexp {^spare_(\d+_\d+|extra_\d+)_(\d+|tie)$} [$inst getName] -> cluster member]} continue
-    if {$member eq "tie"} continue
+    if {![regexp {^spare_(\d+_\d+|extra_\d+)_(\d+)(_tie)?$} [$inst getName] -> cluster member tie]} continue
+    if {$tie ne ""} continue
     incr spares
     set box [$inst getBBox]
     dict lappend clusters $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]

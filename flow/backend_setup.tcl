@@ -9,7 +9,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 150
-set macro_clock_lead 0.5
+# The macros' clocks lead the registers' mean. At 0.5 ns the repair stage of r09 left the macros' read paths 0.59 to
+# 1.38 ns of slack and their write paths (B_MEN, DIN) -0.46 to +0.18 ns, so 0.2 ns of the lead moves back.
+set macro_clock_lead 0.3
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_reach 800.0
 
@@ -97,8 +99,9 @@ proc load_timing {{tree_built 1}} {
 }
 
 # Layer and via RC of the wire estimates, each scene at its corner's scale of the extraction. Layer resistances
-# stay those of the platform's setRC.tcl, read from it.
-proc set_estimate_rc {} {
+# stay those of the platform's setRC.tcl, read from it. A scene whose name names no corner (the single scene of the
+# tree stage, with the slow Liberty) takes the scale of CORNER.
+proc set_estimate_rc {{corner ""}} {
     global estimate_layer_capacitance estimate_wire_capacitance capacitance_scale cut_resistance platform
     set resistance {}
     set file [open $platform/setRC.tcl]
@@ -109,8 +112,8 @@ proc set_estimate_rc {} {
     close $file
     foreach scene [sta::scenes] {
         set name $scene
-        set scale 1.0
-        dict for {corner factor} $capacitance_scale { if {[string match *_$corner $name]} { set scale $factor } }
+        set scale [expr {[dict exists $capacitance_scale $corner] ? [dict get $capacitance_scale $corner] : 1.0}]
+        dict for {scaled factor} $capacitance_scale { if {[string match *_$scaled $name]} { set scale $factor } }
         dict for {layer cap} $estimate_layer_capacitance {
             set_layer_rc -layer $layer -resistance [dict get $resistance $layer] -capacitance [expr {$cap * $scale}] \
                 -corner $name

@@ -9,6 +9,7 @@ read_sdc constraints/func.sdc
 # The registers' mean clock arrival, for the macros' early clocks
 source /opt/signoff/sdc.tcl
 source $platform/setRC.tcl
+set_estimate_rc slow
 set_dont_use [get_lib_cells $dont_use]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -70,6 +70,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
+# The incremental route after repair can leave a few gcells over capacity (r09: one, at a macro corner): route
+# every net again on the repaired placement before giving up
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    puts "incremental routing after repair overflows: routing again from the start"
+    file rename -force $congestion $report_dir/groute_congestion_incremental.rpt
+    global_route -congestion_iterations $groute_iterations -congestion_report_file $congestion -allow_congestion -verbose
+}
 if {[file exists $congestion] && [file size $congestion] > 0} {
     write_db $out_dir/groute_failed.odb
     error "global routing overflows after repair, see $congestion"

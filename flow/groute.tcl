@@ -71,15 +71,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 # The incremental route after repair can leave a few gcells over capacity (r09: one, at a macro corner): route
-# every net again on the repaired placement before giving up
+# every net again on the repaired placement, and stop if that overflows. Without -allow_congestion the router
+# itself stops on an overflow that its last iterations leave; its report file can still list the congestion of an
+# earlier iteration, so the file is kept but not judged.
 if {[file exists $congestion] && [file size $congestion] > 0} {
     puts "incremental routing after repair overflows: routing again from the start"
     file rename -force $congestion $report_dir/groute_congestion_incremental.rpt
-    global_route -congestion_iterations $groute_iterations -congestion_report_file $congestion -allow_congestion -verbose
-}
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    write_db $out_dir/groute_failed.odb
-    error "global routing overflows after repair, see $congestion"
+    if {[catch {global_route -congestion_iterations $groute_iterations -congestion_report_file $congestion -verbose} message]} {
+        write_db $out_dir/groute_failed.odb
+        error "global routing overflows after repair ($message), see $congestion"
+    }
 }
 
 # Antennas

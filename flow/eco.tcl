@@ -49,18 +49,17 @@ proc resize {instance cell} {
     replace_cell [get_cells $instance] [lindex [get_lib_cells $cell] 0]
 }
 
-# Slew and capacitance, then setup, then hold, on the extracted parasitics. A net that the resizer makes or changes
-# has no extracted parasitics: on r07 such nets were timed without their wire, and the fanout and long-wire buffers of
-# repair_design routed at up to 4 ns of slew. With the estimate source set to placement, the resizer estimates each
-# changed net from its Steiner tree with the layer capacitances fitted to the extraction, and the other nets keep
-# their extracted parasitics. On r08's routed layout this took setup from -2.559 to -1.957 ns (estimated) and the
-# TNS from -548 to -20 ns. Only the plain fill comes out first: remove_fillers also takes the decap cells, which
-# left the release run of r08 with none.
+# Setup, then hold, on the extracted parasitics. (r09 tried estimating the changed nets from placement and letting
+# repair buffer again: on the routed layout, with the incremental global route open, repair_timing stopped with
+# GRT-0703, a pin that no routed segment reaches, so the ECO sizes and swaps pins only, as in r08.) A net that the resizer makes has no parasitics until the next
+# extraction and is timed by a wire load model: on r07 the fanout and long-wire buffers of repair_design then
+# routed at up to 4 ns of slew and cost 0.65 ns of setup. Setup is therefore repaired by sizing and pin swaps,
+# which keep the extracted wires, and only hold repair adds buffers, on short nets beside their loads. Only the
+# plain fill comes out first: remove_fillers also takes the decap cells, which left the release run with none.
 foreach inst [instances_of sg13g2_fill_*] { odb::dbInst_destroy $inst }
 global_route -start_incremental
-est::set_parasitics_src placement
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $repair_max_wire
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 source flow/eco_fixes.tcl
 

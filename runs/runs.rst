@@ -118,3 +118,13 @@ something are beside this file.
      - 0 router; drc and lvs pass
      - 2.244
      - r08
+   * - release run, fitted estimates
+     - S3 staging, BIST kept
+     - GDS, whole sign-off run
+     - -1.069
+     - -58.9
+     - +0.029
+     - 0
+     - see r09
+     - 2.285
+     - r09

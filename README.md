@@ -8,7 +8,7 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of the release run r08: the pad ring with its bond pads, the two stacks of four macros at the south
+The routed chip of the release run r09: the pad ring with its bond pads, the two stacks of four macros at the south
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
@@ -28,8 +28,8 @@ typical corner and three spare tie nets still miss. Every miss stands in `signof
 | Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r08 |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
 | Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 60.28% final | r07, r08 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-1.866 ns**, 113 endpoints, TNS -52.2 ns (r07: -2.234 ns) | r08 |
-| Hold, every mode and corner | WNS >= 0 | +0.034 ns (shift, fast corner) | r08 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-1.069 ns**, TNS -58.9 ns (r08: -1.866 ns, TNS -52.2 ns) | r09 |
+| Hold, every mode and corner | WNS >= 0 | +0.029 ns (fast corner) | r09 |
 | Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r08 |
 | Crossings, equivalence, RTL against netlist, structure | pass | pass | r08 |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **32 pins over 2.5 ns of slew, 10 buffers over 600 fF**; fanout passes | r08 |

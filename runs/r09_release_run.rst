@@ -1,5 +1,5 @@
 r09: estimates fitted to the extraction, balanced clock gates, release run
-=========================================================================
+==========================================================================
 
 r09 is ``make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS=--record`` in the release clone, on the frozen RTL
 and the floorplan of r07. It changes the back end only, from the clock tree on, after reading r08's paths and

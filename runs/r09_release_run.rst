@@ -88,3 +88,65 @@ estimates, from the routed layout on the extraction.
      - +0.029 (fast)
      - 378 cells new or resized, 3,177 nets rerouted, two antenna rounds; the router's last check leaves one Metal2
        min-width marker on ``u_core/net7229``
+
+The global-route estimate now comes within 0.13 ns of the extraction (-1.077 against -1.207 ns), where r08's was
+1.36 ns off. Against r08 the extracted routed layout improved from -2.559 to -1.207 ns and its TNS from -407 to
+-150 ns, and the ECO, sizing only, from -1.866 to -1.069 ns. The setup TNS after the ECO is a little worse (-58.9
+against -52.2 ns), spread over more endpoints (252 against 113).
+
+Sign-off
+--------
+
+Figures are from the whole run of r09. The run wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r08 (whole run)
+     - r09 (whole run)
+   * - setup WNS, func slow
+     - -1.866 ns, 113 endpoints, TNS -52.2 ns
+     - **-1.069 ns**, 252 endpoints, TNS -58.9 ns
+   * - electrical
+     - 11 of 19: 32 pins over 2.5 ns of slew, 10 buffers over 600 fF
+     - **17 of 19**: one macro address pin (``u_rx_store1`` A_ADDR[4]) at 0.639 ns against 0.595 ns, in both
+       modes; no capacitance miss
+   * - clocks
+     - 398 ps at the typical corner, 102 pins
+     - **315 ps at the typical corner, 72 pins** (limit 150 ps)
+   * - parasitics
+     - 3 spare tie nets
+     - every net extracted whole (3 of 3 corners); the run reported FAIL only because r08's pending row for these
+       nets was still in place, and ``signoff run --only lock,parasitics`` after the row came out passed
+   * - routing
+     - top_layer only (a 'tool:' row)
+     - top_layer only (a 'tool:' row), signoff 1.6d
+
+The project's own checks on r09 (run with ``make own-checks`` on the release run's final layout) all pass: scan
+shift through all eight chains (1,418 and 1,419 flops), the four-state run, MBIST on the netlist (clean run and both
+faulted ports), utilization (52.64% at the floorplan, 61.37% final), decap (10,064 cells, 321.5 pF), spares (2,106
+cells, 2.70% of 77,886 instances, reach 193.5 um, no untied input) and the clock report (clk_core at the slow
+corner: 2.909 to 4.250 ns, mean 3.243 ns; r08: 2.265 to 3.851 ns).
+
+Misses by class
+---------------
+
+Timing
+  Setup misses by 1.07 ns on 252 endpoints. The worst are the macros' write ports: the read enables ``B_MEN`` of
+  the rx stores from rx_drop's tributary scan, and the transmit stores' enables and addresses from tx_m12's visit
+  slot. The macros' clocks arrive about 1.2 ns before the launching registers' (0.3 ns of lead by design, the rest
+  from where the taps fall and from OCV on 3.3 ns of insertion), and single weak gates still drive long nets on
+  these paths. The ECO sizes only; buffering in the ECO stopped the router (GRT-0703) and is not in the flow.
+
+Electrical
+  One macro address pin is 44 ps over the macro's input slew limit. The capacitance misses of r08 are gone.
+
+Clocks
+  Clock pin slew at the typical corner is over 150 ps on 72 pins (r08: 102), worst 315 ps on a synchronizer of the
+  add FIFO in the clk_tb tree. The split of leaves at the macros did not reach these pins. A split buffer fed from
+  its own leaf net (``clkbuf_split_52``) sees 820 ps of slew on its input at the slow corner; that pin is no sink.
+
+Not run or not settled
+  The random-start RTL run ``+test=resets`` with seed 1 (see ``tb/README.rst``), and keeping logic out of the macro
+  channels.

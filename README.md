@@ -12,10 +12,9 @@ The routed chip of the release run r09: the pad ring with its bond pads, the two
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
-review or a failing test. `make signoff` from a clean checkout (run r08) reaches the GDS and a whole sign-off run
-in both modes. DRC, LVS, gate-level simulation, hold and antennas pass. Setup, electrical limits, clock slew at the
-typical corner and three spare tie nets still miss. Every miss stands in `signoff/pending`, and the runs are in
-`runs/`.
+review or a failing test. `make signoff` (run r09) reaches the GDS and a whole sign-off run in both modes. LVS,
+gate-level simulation, hold, antennas, parasitics and IR drop pass. Setup (-1.069 ns), clock slew at the typical
+corner and one macro pin's slew still miss. Every miss stands in `signoff/pending`, and the runs are in `runs/`.
 
 ## Targets and results
 
@@ -27,29 +26,29 @@ typical corner and three spare tie nets still miss. Every miss stands in `signof
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | r08 |
 | Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r08 |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
-| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 60.28% final | r07, r08 |
+| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.37% final | r07, r09 |
 | Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-1.069 ns**, TNS -58.9 ns (r08: -1.866 ns, TNS -52.2 ns) | r09 |
 | Hold, every mode and corner | WNS >= 0 | +0.029 ns (fast corner) | r09 |
 | Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r08 |
 | Crossings, equivalence, RTL against netlist, structure | pass | pass | r08 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **32 pins over 2.5 ns of slew, 10 buffers over 600 fF**; fanout passes | r08 |
-| Clock pin slew at the typical corner | at most 150 ps | **398 ps, 102 of 11,353 pins** | r08 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **one macro address pin at 0.639 ns against its 0.595 ns**; capacitance and fanout pass (r08: 32 slew pins, 10 buffers over 600 fF) | r09 |
+| Clock pin slew at the typical corner | at most 150 ps | **315 ps, 72 of 11,353 pins** (r08: 398 ps, 102) | r09 |
 | Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.05% (12.6 mV, 112.9 mW) | r08 |
-| Decap between the core rails | at least 300 pF, spread | 328.4 pF (10,295 cells) | r08 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.82%, 193.9 um | r08 |
-| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r08 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r08 |
+| Decap between the core rails | at least 300 pF, spread | 321.5 pF (10,064 cells) | r09 |
+| Spare cells | at least 1.5%, every point within 200 um | 2.70%, 193.5 um, a tie cell each | r09 |
+| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r09 |
+| MBIST on the netlist | every port | clean run passes, both faulted ports found | r09 |
 | Antenna | clean | 0 nets | r08 |
 | DRC | clean, fill legal | 0 violations | r08 |
 | LVS | clean | 25 of 25 items pass | r08 |
 
-Figures in bold miss. The whole sign-off run of r08 ended SIGNOFF OPEN (24 checks passed), and the project's own
-checks all pass. `runs/r08_release_run.rst` gives the details, including a first pass whose ECO stage had dropped
-the decap cells.
+Figures in bold miss. r09 fitted the flow's wire estimates to the extraction, balanced the clock gates against
+the ungated registers and gave each spare cell its own tie cell; `runs/r09_release_run.rst` gives the details and
+what was tried and dropped.
 
 One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
 above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff
-1.6d and still fails. That row starts with 'tool:', and the routing-layer check of `scripts/check_floorplan.py`
+1.6d in r09 and still fails. That row starts with 'tool:', and the routing-layer check of `scripts/check_floorplan.py`
 stands in for it (signals on Metal2 to Metal5).
 
 ## Running it

@@ -122,6 +122,32 @@ Figures are from the whole run of r09. The run wrote ``runs/signoff.csv``.
    * - routing
      - top_layer only (a 'tool:' row)
      - top_layer only (a 'tool:' row), signoff 1.6d
+   * - drc, lvs
+     - drc 3 of 3, 0 violations; lvs 25 of 25
+     - drc 3 of 3, 0 violations (4,876 s); lvs 25 of 25
+   * - gatesim, antenna, hold
+     - pass
+     - pass: 12 of 12, 0 nets, +0.029 ns
+   * - power, ir
+     - 112.9 mW, 1.05%
+     - 114.7 mW, 1.05% (12.6 mV), limit 1.6%
+   * - bench, coverage, mutants
+     - pass
+     - pass: 134.217 Mb/s, lines 97.5%, branches 95.3%, mutants 86.7% and 80.0%
+   * - lock, design, size, equiv, rtl, structure, crossings, placement, grid, macros, corners, sdc, constrained,
+       exceptions, goals
+     - pass
+     - pass
+
+.. code-block:: text
+
+   SIGNOFF FAIL lodicule_m13 (not signed off): 24 passed; failed: parasitics; open: routing, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The only failure is the pending row of r08's three spare tie nets, which no longer had anything to cover
+("nothing fails under the pending row ... remove the row"). With the row removed, ``signoff run --only
+lock,parasitics`` on the same layout passed (3 of 3 corners). The router's last check in the ECO left one Metal2
+min-width marker on ``u_core/net7229``; the sign-off DRC of the GDS found no violation.
 
 The project's own checks on r09 (run with ``make own-checks`` on the release run's final layout) all pass: scan
 shift through all eight chains (1,418 and 1,419 flops), the four-state run, MBIST on the netlist (clean run and both

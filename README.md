@@ -12,7 +12,7 @@ The routed chip of the release run r09: the pad ring with its bond pads, the two
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
-review or a failing test. `make signoff` (run r09) reaches the GDS and a whole sign-off run in both modes. LVS,
+review or a failing test. `make signoff` (run r09) reaches the GDS and a whole sign-off run in both modes. DRC, LVS,
 gate-level simulation, hold, antennas, parasitics and IR drop pass. Setup (-1.069 ns), clock slew at the typical
 corner and one macro pin's slew still miss. Every miss stands in `signoff/pending`, and the runs are in `runs/`.
 
@@ -20,11 +20,11 @@ corner and one macro pin's slew still miss. Every miss stands in `signoff/pendin
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r08 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r09 |
 | Bench on the RTL | every run passes | 6 of 6 runs | r08 |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r08 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | r08 |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r08 |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r09 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | r09 |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r09 |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
 | Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.37% final | r07, r09 |
 | Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-1.069 ns**, TNS -58.9 ns (r08: -1.866 ns, TNS -52.2 ns) | r09 |
@@ -33,14 +33,14 @@ corner and one macro pin's slew still miss. Every miss stands in `signoff/pendin
 | Crossings, equivalence, RTL against netlist, structure | pass | pass | r08 |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **one macro address pin at 0.639 ns against its 0.595 ns**; capacitance and fanout pass (r08: 32 slew pins, 10 buffers over 600 fF) | r09 |
 | Clock pin slew at the typical corner | at most 150 ps | **315 ps, 72 of 11,353 pins** (r08: 398 ps, 102) | r09 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.05% (12.6 mV, 112.9 mW) | r08 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.05% (12.6 mV, 114.7 mW) | r09 |
 | Decap between the core rails | at least 300 pF, spread | 321.5 pF (10,064 cells) | r09 |
 | Spare cells | at least 1.5%, every point within 200 um | 2.70%, 193.5 um, a tie cell each | r09 |
 | Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r09 |
 | MBIST on the netlist | every port | clean run passes, both faulted ports found | r09 |
-| Antenna | clean | 0 nets | r08 |
-| DRC | clean, fill legal | 0 violations | r08 |
-| LVS | clean | 25 of 25 items pass | r08 |
+| Antenna | clean | 0 nets | r09 |
+| DRC | clean, fill legal | 0 violations | r09 |
+| LVS | clean | 25 of 25 items pass | r09 |
 
 Figures in bold miss. r09 fitted the flow's wire estimates to the extraction, balanced the clock gates against
 the ungated registers and gave each spare cell its own tie cell; `runs/r09_release_run.rst` gives the details and

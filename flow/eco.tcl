@@ -1,17 +1,42 @@
-# ECO on the routed database: repair on the extracted layout, the listed fixes, incremental routing, antenna
-# repair and fill (openroad)
+# ECO on the routed database, in two rounds (openroad, ECO_ROUND 1 then 2): repair on the extracted layout, the
+# listed fixes, incremental routing, antenna repair and fill.
+#
+# Round 1 starts from the routed layout on the parasitics that flow/extract.tcl wrote, makes the scripted edits of
+# flow/eco_timing.tcl, sizes, and routes the changes (eco/round1.odb). Round 2 extracts that layout
+# again and sizes and repairs hold once more on its own parasitics, then writes the final layout. The trial ECO of r10
+# had one round: its hold repair timed the new nets of the macro clock chains unrouted, and the extracted final
+# layout then missed hold by 0.225 ns at the fast corner on tx_store1's write data (8 buffers ahead of its clock).
 source flow/backend_setup.tcl
 set_thread_count $threads
-read_db $routed_dir/$top.odb
-set block [ord::get_db_block]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} { error "ECO_ROUND is $eco_round, not 1 or 2" }
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
+if {$eco_round == 1} {
+    read_db $routed_dir/$top.odb
+    set timing_dir $eco_dir
+    set suffix _round1
+} else {
+    read_db $eco_dir/round1.odb
+    set timing_dir $eco_dir/round2
+    file mkdir $timing_dir
+    extract_corners $timing_dir
+    set suffix ""
+}
+set block [ord::get_db_block]
 
-# Timing of the routed layout on the parasitics that flow/extract.tcl wrote
-load_extracted_timing $eco_dir
-report_stage_timing routed
-report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-    > $report_dir/routed_paths.txt
+load_extracted_timing $timing_dir
+if {$eco_round == 1} {
+    report_stage_timing routed
+    report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > $report_dir/routed_paths.txt
+} else {
+    report_stage_timing eco_round1
+    report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > $report_dir/eco_round1_paths.txt
+    report_checks -path_delay min -scenes {func_slow func_fast shift_fast} -group_path_count 5 -digits 3 \
+        > $report_dir/eco_round1_hold_paths.txt
+}
 
 # Cells and connections before the edits
 proc instance_state {inst} {
@@ -64,15 +89,22 @@ global_route -start_incremental
 # repair_timing: nets made after it were timed 0.44 ns slow for one buffer ahead of a macro clock (0.10 ns before it,
 # as the kit's Liberty gives), and the hold repair of the trial ECO then put 2 ns of delay cells into write paths.
 source flow/eco_timing.tcl
-set macro_delays [eco_macro_clock_delays]
-set clock_resized [eco_clock_slew]
-set stage_buffers [eco_buffer_stages]
-set slew_buffers [eco_slew_violators]
-write_eco_edits
+if {$eco_round == 1} {
+    set macro_delays [eco_macro_clock_delays]
+    set clock_resized [eco_clock_slew]
+    set stage_buffers [eco_buffer_stages]
+    set slew_buffers [eco_slew_violators]
+    write_eco_edits
+} else {
+    lassign {0 0 0 0} macro_delays clock_resized stage_buffers slew_buffers
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-source flow/eco_fixes.tcl
+# Hold is repaired in round 2 only, on the extraction of round 1's routing, where the macro clock chains are wired
+if {$eco_round == 2} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    source flow/eco_fixes.tcl
+}
 
 # Only new and resized cells may move
 set held {}
@@ -118,33 +150,38 @@ foreach name $touched {
 puts "ECO: $changed_insts cells new, moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $report_dir/eco_drc$suffix.rpt -droute_end_iter $droute_iterations -verbose 1
 
 # Antennas on the new wires: diodes where the ratio is broken, then the router again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+    detailed_route -output_drc $report_dir/eco_drc$suffix.rpt -droute_end_iter $droute_iterations -verbose 1
     incr rounds
 }
-check_antennas -report_file $report_dir/eco_antennas.txt
+check_antennas -report_file $report_dir/eco_antennas$suffix.txt
 
 # Plain fill only: decap cells as fill break M1.b next to routed wires
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-drt::check_drc -output_file $report_dir/eco_drc_final.rpt
+drt::check_drc -output_file $report_dir/eco_drc_final$suffix.rpt
 set markers 0
-set file [open $report_dir/eco_drc_final.rpt]
+set file [open $report_dir/eco_drc_final$suffix.rpt]
 foreach line [split [read $file] \n] { if {[string match "violation type:*" $line]} { incr markers } }
 close $file
 
-write_db $final_dir/$top.odb
-write_def $final_dir/$top.def
-write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final_dir/$top.v
-write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
+if {$eco_round == 1} {
+    write_db $eco_dir/round1.odb
+} else {
+    write_db $final_dir/$top.odb
+    write_def $final_dir/$top.def
+    write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final_dir/$top.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
+}
 
-set file [open $report_dir/eco.txt w]
+set file [open $report_dir/eco$suffix.txt w]
+puts $file "round $eco_round"
 puts $file "macro_clock_delays $macro_delays"
 puts $file "clock_drivers_resized $clock_resized"
 puts $file "stage_buffers $stage_buffers"
@@ -156,4 +193,4 @@ puts $file "antenna_rounds $rounds"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 close $file
-puts [exec cat $report_dir/eco.txt]
+puts [exec cat $report_dir/eco$suffix.txt]

@@ -16,6 +16,10 @@ set eco_macro_read_margin 0.30
 set eco_macro_hold_margin 0.06
 set eco_macro_tight_setup 0.60
 set eco_macro_max_delays 10
+# Routed delay of one buffer of the chain, slow and fast corner (trial ECO of r10: 8 buffers moved tx_store1's clock
+# by 1.56 ns at the slow corner; the kit's Liberty alone gives 0.12 and 0.06 ns)
+set eco_macro_step_slow 0.19
+set eco_macro_step_fast 0.10
 
 # Clock sink slew: the specification holds clock pins to 150 ps at the typical corner, and a clock pin's slew at
 # the typical corner was 0.82 of its slew at the slow corner in r09 (clkbuf_split_52/A, 0.670 and 0.820 ns). A
@@ -114,17 +118,20 @@ proc eco_macro_clock_delays {} {
             error "ECO: the clock of $name is not driven by a buffer"
         }
         set pin [$driver getName]/A
-        # A priori delay of one more buffer at the slow and the fast corner, then as measured
-        set step_slow 0.15
-        set step_fast 0.08
-        set count 0
+        # The count comes from the extracted slacks before the edit and the routed delay of one buffer: new nets
+        # are timed unrouted until round 2, which read 0.10 ns a buffer where the trial ECO's extraction gave 0.195
         set start [list $into $out $hold]
+        set count 0
         while {$count < $::eco_macro_max_delays} {
-            lassign [eco_macro_slacks $inst $step_slow] into out hold
-            if {$into >= 0.05} break
-            if {$out - $step_slow < $::eco_macro_read_margin} break
-            if {$hold - $step_fast < $::eco_macro_hold_margin} break
-            set buffer eco_mclk_[string map {/ _ . _} $name]_$count
+            set shift [expr {($count + 1) * $::eco_macro_step_slow}]
+            lassign [eco_macro_slacks $inst $shift] into out hold
+            if {$into + $count * $::eco_macro_step_slow >= 0.05} break
+            if {$out - $shift < $::eco_macro_read_margin} break
+            if {$hold - ($count + 1) * $::eco_macro_step_fast < $::eco_macro_hold_margin} break
+            incr count
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer eco_mclk_[string map {/ _ . _} $name]_$index
             set new_inst [$block findInst [get_full_name [insert_buffer -buffer_cell $::eco_macro_delay_cell \
                 -load_pins [get_pins $pin] -location [eco_centre $driver] -buffer_name $buffer -net_name ${buffer}_net]]]
             if {$new_inst eq "NULL"} { error "ECO: insert_buffer made no $buffer" }
@@ -132,17 +139,13 @@ proc eco_macro_clock_delays {} {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
                     [$iterm getNet] setSigType CLOCK
                 }
+                if {[$iterm getNet] ne "NULL"} { lappend ::touched [[$iterm getNet] getName] }
             }
-            foreach iterm [$new_inst getITerms] { if {[$iterm getNet] ne "NULL"} { lappend ::touched [[$iterm getNet] getName] } }
-            incr count
             incr added
-            lassign [eco_macro_slacks $inst $step_slow] into2 out2 hold2
-            if {$into2 > $into} { set step_slow [expr {max($into2 - $into, 0.05)}] }
-            if {$hold2 < $hold} { set step_fast [expr {max($hold - $hold2, 0.02)}] }
         }
         lassign [eco_macro_slacks $inst 0.0] into out hold
-        eco_log [format "macro clock %s: %d %s ahead of %s; write setup %.3f -> %.3f ns, read setup %.3f -> %.3f ns, tight write hold %.3f -> %.3f ns" \
-            $name $count $::eco_macro_delay_cell $pin {*}[list [lindex $start 0] $into [lindex $start 1] $out [lindex $start 2] $hold]]
+        eco_log [format "macro clock %s: %d %s ahead of %s; before: write setup %.3f, read setup %.3f, tight write hold %.3f ns; timed unrouted after: %.3f, %.3f, %.3f ns" \
+            $name $count $::eco_macro_delay_cell $pin {*}$start $into $out $hold]
     }
     return $added
 }

@@ -70,7 +70,7 @@ it DRC. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write `runs/si
 |---|---|
 | `synth`, `floorplan`, `pdn`, `place` | front of the flow, one Tcl script and one checkpoint per stage in build/flow |
 | `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | back of the flow to the routed checkpoint in build/flow/routed |
-| `eco` | ECO on the routed layout with sign-off's extraction: setup sizing, hold, antennas, fill; writes build/flow/final |
+| `eco` | ECO on the routed layout with sign-off's extraction: scripted edits (macro clock delay, clock sink slew, buffers after overloaded gates and on slew violators, `flow/eco_timing.tcl`), setup sizing, hold, antennas, fill; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks |

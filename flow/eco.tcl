@@ -152,11 +152,25 @@ global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 detailed_route -output_drc $report_dir/eco_drc$suffix.rpt -droute_end_iter $droute_iterations -verbose 1
 
-# Antennas on the new wires: diodes where the ratio is broken, then the router again
+# Antennas on the new wires, in round 2 only: diodes where the ratio is broken, then the router again. In the
+# first release attempt of r11 the router refused the round after the diodes of round 1 (DRT-0352, congested
+# guides) and stopped the stage; a refused round now takes its diodes out again, which leaves the routing as it
+# was, and check_antennas reports what is left.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+set antenna_refused 0
+while {$eco_round == 2 && [check_antennas] && $rounds < 3} {
+    set before_diodes {}
+    foreach inst [instances_of $antenna_cell] { dict set before_diodes [$inst getName] 1 }
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    detailed_route -output_drc $report_dir/eco_drc$suffix.rpt -droute_end_iter $droute_iterations -verbose 1
+    if {[catch {detailed_route -output_drc $report_dir/eco_drc$suffix.rpt -droute_end_iter $droute_iterations \
+            -verbose 1} message]} {
+        puts "ECO: the router refused antenna round [expr {$rounds + 1}] ($message); its diodes come out again"
+        foreach inst [instances_of $antenna_cell] {
+            if {![dict exists $before_diodes [$inst getName]]} { odb::dbInst_destroy $inst }
+        }
+        set antenna_refused 1
+        break
+    }
     incr rounds
 }
 check_antennas -report_file $report_dir/eco_antennas$suffix.txt
@@ -190,6 +204,7 @@ puts $file "fixes_listed $fixes"
 puts $file "cells_changed $changed_insts"
 puts $file "nets_rerouted $rerouted"
 puts $file "antenna_rounds $rounds"
+puts $file "antenna_round_refused $antenna_refused"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 close $file

@@ -87,9 +87,7 @@ $(FINAL_ODB): $(FLOW_OUT)/eco.stamp
 	EXTRACT_ODB=$(ROUTED_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco_extract.log \
 		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco_extract.log; exit 1)
 	$(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco.log -- \
-		env ECO_ROUND=1 $(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco.log; exit 1)
-	$(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco_round2.log -- \
-		env ECO_ROUND=2 $(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco_round2.log; exit 1)
+		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco.log; exit 1)
 	$(call backend_stage,final_timing,flow/final_timing.tcl)
 
 $(FINAL_GDS): $(FLOW_OUT)/gds.stamp

@@ -1,42 +1,17 @@
-# ECO on the routed database, in two rounds (openroad, ECO_ROUND 1 then 2): repair on the extracted layout, the
-# listed fixes, incremental routing, antenna repair and fill.
-#
-# Round 1 starts from the routed layout on the parasitics that flow/extract.tcl wrote, makes the scripted edits of
-# flow/eco_timing.tcl, sizes, and routes the changes (eco/round1.odb). Round 2 extracts that layout
-# again and sizes and repairs hold once more on its own parasitics, then writes the final layout. The trial ECO of r10
-# had one round: its hold repair timed the new nets of the macro clock chains unrouted, and the extracted final
-# layout then missed hold by 0.225 ns at the fast corner on tx_store1's write data (8 buffers ahead of its clock).
+# ECO on the routed database: repair on the extracted layout, the listed fixes, incremental routing, antenna
+# repair and fill (openroad)
 source flow/backend_setup.tcl
 set_thread_count $threads
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round ni {1 2}} { error "ECO_ROUND is $eco_round, not 1 or 2" }
+read_db $routed_dir/$top.odb
+set block [ord::get_db_block]
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
-if {$eco_round == 1} {
-    read_db $routed_dir/$top.odb
-    set timing_dir $eco_dir
-    set suffix _round1
-} else {
-    read_db $eco_dir/round1.odb
-    set timing_dir $eco_dir/round2
-    file mkdir $timing_dir
-    extract_corners $timing_dir
-    set suffix ""
-}
-set block [ord::get_db_block]
 
-load_extracted_timing $timing_dir
-if {$eco_round == 1} {
-    report_stage_timing routed
-    report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-        > $report_dir/routed_paths.txt
-} else {
-    report_stage_timing eco_round1
-    report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-        > $report_dir/eco_round1_paths.txt
-    report_checks -path_delay min -scenes {func_slow func_fast shift_fast} -group_path_count 5 -digits 3 \
-        > $report_dir/eco_round1_hold_paths.txt
-}
+# Timing of the routed layout on the parasitics that flow/extract.tcl wrote
+load_extracted_timing $eco_dir
+report_stage_timing routed
+report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $report_dir/routed_paths.txt
 
 # Cells and connections before the edits
 proc instance_state {inst} {
@@ -83,28 +58,22 @@ proc resize {instance cell} {
 # decap cells, which left the release run with none.
 foreach inst [instances_of sg13g2_fill_*] { odb::dbInst_destroy $inst }
 global_route -start_incremental
-# First the edits that sizing cannot make (flow/eco_timing.tcl), on the extracted timing: delay ahead of the clock of
-# a macro whose write ports miss setup, larger buffers where clock pins see too slow a slew, buffers after gates that
-# drive more wire than their size can on the late paths, and buffers on pins over their slew limit. They come before
-# repair_timing: nets made after it were timed 0.44 ns slow for one buffer ahead of a macro clock (0.10 ns before it,
-# as the kit's Liberty gives), and the hold repair of the trial ECO then put 2 ns of delay cells into write paths.
+# First the edits that sizing cannot make (flow/eco_timing.tcl), on the extracted timing: larger buffers where clock
+# pins see too slow a slew, buffers after gates that drive more wire than their size can on the late paths, and
+# buffers on pins over their slew limit (the delay ahead of a macro's clock is switched off; see eco_timing.tcl).
+# They come before repair_timing: nets made after it were timed 0.44 ns slow for one buffer ahead of a macro clock
+# (0.10 ns before it, as the kit's Liberty gives), and the hold repair of that trial then put 2 ns of delay cells
+# into write paths.
 source flow/eco_timing.tcl
-if {$eco_round == 1} {
-    set macro_delays [eco_macro_clock_delays]
-    set clock_resized [eco_clock_slew]
-    set stage_buffers [eco_buffer_stages]
-    set slew_buffers [eco_slew_violators]
-    write_eco_edits
-} else {
-    lassign {0 0 0 0} macro_delays clock_resized stage_buffers slew_buffers
-}
+set macro_delays [eco_macro_clock_delays]
+set clock_resized [eco_clock_slew]
+set stage_buffers [eco_buffer_stages]
+set slew_buffers [eco_slew_violators]
+write_eco_edits
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
-# Hold is repaired in round 2 only, on the extraction of round 1's routing, where the macro clock chains are wired
-if {$eco_round == 2} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-    source flow/eco_fixes.tcl
-}
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+source flow/eco_fixes.tcl
 
 # Only new and resized cells may move
 set held {}
@@ -150,19 +119,18 @@ foreach name $touched {
 puts "ECO: $changed_insts cells new, moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-detailed_route -output_drc $report_dir/eco_drc$suffix.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
-# Antennas on the new wires, in round 2 only: diodes where the ratio is broken, then the router again. In the
-# first release attempt of r11 the router refused the round after the diodes of round 1 (DRT-0352, congested
-# guides) and stopped the stage; a refused round now takes its diodes out again, which leaves the routing as it
-# was, and check_antennas reports what is left.
+# Antennas on the new wires: diodes where the ratio is broken, then the router again. In a release attempt of r11
+# the router refused the round after the diodes (DRT-0352, congested guides) and stopped the stage; a refused round
+# now takes its diodes out again, which leaves the routing as it was, and check_antennas reports what is left.
 set rounds 0
 set antenna_refused 0
-while {$eco_round == 2 && [check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < 3} {
     set before_diodes {}
     foreach inst [instances_of $antenna_cell] { dict set before_diodes [$inst getName] 1 }
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    if {[catch {detailed_route -output_drc $report_dir/eco_drc$suffix.rpt -droute_end_iter $droute_iterations \
+    if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations \
             -verbose 1} message]} {
         puts "ECO: the router refused antenna round [expr {$rounds + 1}] ($message); its diodes come out again"
         foreach inst [instances_of $antenna_cell] {
@@ -173,29 +141,24 @@ while {$eco_round == 2 && [check_antennas] && $rounds < 3} {
     }
     incr rounds
 }
-check_antennas -report_file $report_dir/eco_antennas$suffix.txt
+check_antennas -report_file $report_dir/eco_antennas.txt
 
 # Plain fill only: decap cells as fill break M1.b next to routed wires
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-drt::check_drc -output_file $report_dir/eco_drc_final$suffix.rpt
+drt::check_drc -output_file $report_dir/eco_drc_final.rpt
 set markers 0
-set file [open $report_dir/eco_drc_final$suffix.rpt]
+set file [open $report_dir/eco_drc_final.rpt]
 foreach line [split [read $file] \n] { if {[string match "violation type:*" $line]} { incr markers } }
 close $file
 
-if {$eco_round == 1} {
-    write_db $eco_dir/round1.odb
-} else {
-    write_db $final_dir/$top.odb
-    write_def $final_dir/$top.def
-    write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final_dir/$top.v
-    write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
-}
+write_db $final_dir/$top.odb
+write_def $final_dir/$top.def
+write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final_dir/$top.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
 
-set file [open $report_dir/eco$suffix.txt w]
-puts $file "round $eco_round"
+set file [open $report_dir/eco.txt w]
 puts $file "macro_clock_delays $macro_delays"
 puts $file "clock_drivers_resized $clock_resized"
 puts $file "stage_buffers $stage_buffers"
@@ -208,4 +171,4 @@ puts $file "antenna_round_refused $antenna_refused"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 close $file
-puts [exec cat $report_dir/eco$suffix.txt]
+puts [exec cat $report_dir/eco.txt]

@@ -15,7 +15,12 @@ set eco_macro_delay_cell sg13g2_buf_4
 set eco_macro_read_margin 0.30
 set eco_macro_hold_margin 0.06
 set eco_macro_tight_setup 0.60
-set eco_macro_max_delays 10
+# Switched off (0) from r11. The trial ECO of r10 put 30 buffers ahead of six macro clocks; its hold repair timed
+# their nets unrouted (0.10 ns a buffer against 0.195 ns extracted) and the final layout missed hold by 0.356 ns on
+# the macros' inputs. A second ECO round on the extraction of the first, to repair hold with the chains wired, read
+# back wires that the router rejects (DRT-1010, non-orthogonal) and timing 6 ns off, so the chains wait for a
+# placement of their buffers that the ECO can time.
+set eco_macro_max_delays 0
 # Routed delay of one buffer of the chain, slow and fast corner (trial ECO of r10: 8 buffers moved tx_store1's clock
 # by 1.56 ns at the slow corner; the kit's Liberty alone gives 0.12 and 0.06 ns)
 set eco_macro_step_slow 0.19

@@ -118,29 +118,13 @@ foreach name $touched {
 }
 puts "ECO: $changed_insts cells new, moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
+# Antennas are repaired on the global routes, before the one detailed route, as the global-route stage does. A round
+# of diodes after the detailed route made the router refuse its guides (DRT-0352, congested) in two release attempts
+# of r11, and that round's global routing had already taken the wires of the nets that it treated.
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
-# Antennas on the new wires: diodes where the ratio is broken, then the router again. In a release attempt of r11
-# the router refused the round after the diodes (DRT-0352, congested guides) and stopped the stage; a refused round
-# now takes its diodes out again, which leaves the routing as it was, and check_antennas reports what is left.
-set rounds 0
-set antenna_refused 0
-while {[check_antennas] && $rounds < 3} {
-    set before_diodes {}
-    foreach inst [instances_of $antenna_cell] { dict set before_diodes [$inst getName] 1 }
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations \
-            -verbose 1} message]} {
-        puts "ECO: the router refused antenna round [expr {$rounds + 1}] ($message); its diodes come out again"
-        foreach inst [instances_of $antenna_cell] {
-            if {![dict exists $before_diodes [$inst getName]]} { odb::dbInst_destroy $inst }
-        }
-        set antenna_refused 1
-        break
-    }
-    incr rounds
-}
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 # Plain fill only: decap cells as fill break M1.b next to routed wires
@@ -166,8 +150,7 @@ puts $file "slew_buffers $slew_buffers"
 puts $file "fixes_listed $fixes"
 puts $file "cells_changed $changed_insts"
 puts $file "nets_rerouted $rerouted"
-puts $file "antenna_rounds $rounds"
-puts $file "antenna_round_refused $antenna_refused"
+puts $file "antenna_repair global_route"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 close $file

@@ -118,13 +118,22 @@ foreach name $touched {
 }
 puts "ECO: $changed_insts cells new, moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
-# Antennas are repaired on the global routes, before the one detailed route, as the global-route stage does. A round
-# of diodes after the detailed route made the router refuse its guides (DRT-0352, congested) in two release attempts
-# of r11, and that round's global routing had already taken the wires of the nets that it treated.
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
+set route_layer_names {Metal2 Metal3 Metal4 Metal5}
+# Antennas on the new wires: diodes where the ratio is broken, then the router again. In two release attempts of
+# r11 the router refused the guides of that round (DRT-0352, congested), after the global router had warned that the
+# layer adjustments left no room (GRT-0704); the global routing of the diodes' nets now runs with no adjustment, since
+# those nets are few and short and the detailed router checks the real room. A refused round stops the stage: its
+# global routing has already taken the wires of the nets that it treats.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    foreach layer $route_layer_names { set_global_routing_layer_adjustment $layer 0.0 }
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+    incr rounds
+}
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 # Plain fill only: decap cells as fill break M1.b next to routed wires
@@ -150,7 +159,7 @@ puts $file "slew_buffers $slew_buffers"
 puts $file "fixes_listed $fixes"
 puts $file "cells_changed $changed_insts"
 puts $file "nets_rerouted $rerouted"
-puts $file "antenna_repair global_route"
+puts $file "antenna_rounds $rounds"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 close $file

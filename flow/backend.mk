@@ -22,7 +22,7 @@ DECAP_INPUTS := $(REPAIR_ODB) flow/decap_spares.tcl $(BACKEND_COMMON)
 GROUTE_INPUTS := $(DECAP_ODB) flow/groute.tcl $(BACKEND_COMMON)
 DROUTE_INPUTS := $(GROUTE_ODB) flow/droute.tcl flow/route_watch.py $(BACKEND_COMMON)
 FINISH_INPUTS := $(DROUTE_ODB) flow/finish.tcl $(BACKEND_COMMON)
-ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_timing.tcl flow/eco_fixes.tcl flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
+ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
 GDS_INPUTS := $(FINAL_ODB) flow/gds.py
 VIEWS_INPUTS := $(FINAL_ODB) flow/views.tcl $(BACKEND_COMMON)
 

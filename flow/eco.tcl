@@ -49,27 +49,15 @@ proc resize {instance cell} {
     replace_cell [get_cells $instance] [lindex [get_lib_cells $cell] 0]
 }
 
-# Setup, then hold, on the extracted parasitics. A net that the resizer makes has no parasitics until the next
-# extraction: on r07 the fanout and long-wire buffers of repair_design were timed by a wire load model and then
-# routed at up to 4 ns of slew, and r09's trial of estimating changed nets from placement stopped repair_timing with
-# GRT-0703 (a pin that no routed segment reaches) while the incremental global route was open. repair_timing
-# therefore only sizes and swaps pins, and buffers come from the scripted edits of flow/eco_timing.tcl, each beside
-# the pin that it serves, and from hold repair. Only the plain fill comes out first: remove_fillers also takes the
-# decap cells, which left the release run with none.
+# Setup, then hold, on the extracted parasitics. (r09 tried estimating the changed nets from placement and letting
+# repair buffer again: on the routed layout, with the incremental global route open, repair_timing stopped with
+# GRT-0703, a pin that no routed segment reaches, so the ECO sizes and swaps pins only, as in r08.) A net that the resizer makes has no parasitics until the next
+# extraction and is timed by a wire load model: on r07 the fanout and long-wire buffers of repair_design then
+# routed at up to 4 ns of slew and cost 0.65 ns of setup. Setup is therefore repaired by sizing and pin swaps,
+# which keep the extracted wires, and only hold repair adds buffers, on short nets beside their loads. Only the
+# plain fill comes out first: remove_fillers also takes the decap cells, which left the release run with none.
 foreach inst [instances_of sg13g2_fill_*] { odb::dbInst_destroy $inst }
 global_route -start_incremental
-# First the edits that sizing cannot make (flow/eco_timing.tcl), on the extracted timing: larger buffers where clock
-# pins see too slow a slew, buffers after gates that drive more wire than their size can on the late paths, and
-# buffers on pins over their slew limit (the delay ahead of a macro's clock is switched off; see eco_timing.tcl).
-# They come before repair_timing: nets made after it were timed 0.44 ns slow for one buffer ahead of a macro clock
-# (0.10 ns before it, as the kit's Liberty gives), and the hold repair of that trial then put 2 ns of delay cells
-# into write paths.
-source flow/eco_timing.tcl
-set macro_delays [eco_macro_clock_delays]
-set clock_resized [eco_clock_slew]
-set stage_buffers [eco_buffer_stages]
-set slew_buffers [eco_slew_violators]
-write_eco_edits
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -121,15 +109,9 @@ global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
-set route_layer_names {Metal2 Metal3 Metal4 Metal5}
-# Antennas on the new wires: diodes where the ratio is broken, then the router again. In two release attempts of
-# r11 the router refused the guides of that round (DRT-0352, congested), after the global router had warned that the
-# layer adjustments left no room (GRT-0704); the global routing of the diodes' nets now runs with no adjustment, since
-# those nets are few and short and the detailed router checks the real room. A refused round stops the stage: its
-# global routing has already taken the wires of the nets that it treats.
+# Antennas on the new wires: diodes where the ratio is broken, then the router again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-    foreach layer $route_layer_names { set_global_routing_layer_adjustment $layer 0.0 }
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
     incr rounds
@@ -152,10 +134,6 @@ write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
 
 set file [open $report_dir/eco.txt w]
-puts $file "macro_clock_delays $macro_delays"
-puts $file "clock_drivers_resized $clock_resized"
-puts $file "stage_buffers $stage_buffers"
-puts $file "slew_buffers $slew_buffers"
 puts $file "fixes_listed $fixes"
 puts $file "cells_changed $changed_insts"
 puts $file "nets_rerouted $rerouted"

@@ -128,3 +128,23 @@ something are beside this file.
      - see r09
      - 2.285
      - r09
+   * - trial ECO with scripted edits and macro clock chains
+     - S3 staging, BIST kept
+     - ECO, final timing (sign-off stopped)
+     - -0.519
+     - -3.8
+     - **-0.356**
+     -
+     - 1 router marker; not run
+     - 2.290
+     - r10, in r11
+   * - ECO attempts without macro chains
+     - S3 staging, BIST kept
+     - ECO (stopped four times), final timing once
+     - -4.011
+     - -139.3
+     - -0.284
+     -
+     - not run
+     - 2.290
+     - r11

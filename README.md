@@ -15,6 +15,8 @@ corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at
 review or a failing test. `make signoff` (run r09) reaches the GDS and a whole sign-off run in both modes. DRC, LVS,
 gate-level simulation, hold, antennas, parasitics and IR drop pass. Setup (-1.069 ns), clock slew at the typical
 corner and one macro pin's slew still miss. Every miss stands in `signoff/pending`, and the runs are in `runs/`.
+Two later trials of scripted ECO edits (r10, r11) are recorded in `runs/r11_release_run.rst`: the best reached
+-0.519 ns of setup but missed hold by 0.356 ns, so the flow keeps r09's ECO and r09 stays the release.
 
 ## Targets and results
 
@@ -70,7 +72,7 @@ it DRC. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write `runs/si
 |---|---|
 | `synth`, `floorplan`, `pdn`, `place` | front of the flow, one Tcl script and one checkpoint per stage in build/flow |
 | `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | back of the flow to the routed checkpoint in build/flow/routed |
-| `eco` | ECO on the routed layout with sign-off's extraction: scripted edits (macro clock delay, clock sink slew, buffers after overloaded gates and on slew violators, `flow/eco_timing.tcl`), setup sizing, hold, antennas, fill; writes build/flow/final |
+| `eco` | ECO on the routed layout with sign-off's extraction: setup sizing, hold, antennas, fill; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks |

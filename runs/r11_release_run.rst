@@ -1,5 +1,5 @@
 r10 and r11: scripted ECO edits on the routed layout (trials, taken out)
-=======================================================================
+========================================================================
 
 Both runs change the ECO only. Every stage before it is r09's (the same committed inputs, so ``make`` kept their
 checkpoints), and the RTL and floorplan are frozen. Neither became a release: the flow's ECO is r09's again, and r09

@@ -98,3 +98,7 @@ the release figures stay those of r09 (``runs/r09_release_run.rst``). What these
   (GRT-0704), and that round has then already taken the wires of the nets it treats; no fallback is safe there.
 
 Not settled: why nets rerouted in attempt 5 came out long, and a fix for the early capture clocks of the counters.
+
+The sign-off command's routing check, whose top_layer item is a 'tool:' row, was run again on r09's layout after
+these trials (``signoff run --only lock,routing``, signoff 1.6d): 5 of 6 items pass and top_layer still counts the
+65 signal ports in their bond pads.

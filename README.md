@@ -50,8 +50,8 @@ what was tried and dropped.
 
 One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
 above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff
-1.6d in r09 and still fails. That row starts with 'tool:', and the routing-layer check of `scripts/check_floorplan.py`
-stands in for it (signals on Metal2 to Metal5).
+1.6d in r09, and once more on r09's layout after the r11 trials, and still fails. That row starts with 'tool:', and
+the routing-layer check of `scripts/check_floorplan.py` stands in for it (signals on Metal2 to Metal5).
 
 ## Running it
 

@@ -20,7 +20,8 @@ the slow corner. Reading their paths gave three causes:
 * Clock skew on register paths (in r10's layout, 0.43 ns of early capture on ``u_counters``' ``ram_wdata``).
 
 Clock pin slew over 150 ps at the typical corner came from leaf buffers (``sg13g2_buf_8``) with eight or nine sinks
-over long wires, and from two clk_tb nets (a synchronizer of the add FIFO at 315 ps).
+over long wires, and from a few nets with a long wire to one or two sinks (the worst a synchronizer of the add FIFO
+in the clk_tb tree, 315 ps).
 
 r10: trial ECO with macro clock chains
 --------------------------------------
@@ -30,7 +31,7 @@ chain of ``sg13g2_buf_4`` ahead of the clock buffer of each macro whose write po
 macros, counted by timing each added buffer), 86 clock edits (76 buffers one size up, 10 buffers beside late sinks),
 58 buffers after overloaded gates and one buffer on the slew-violating macro pin, then sizing and hold repair. The
 ECO itself ran cleanly (615 cells new or changed, 3,588 nets rerouted, one antenna round, one router marker left).
-Its final layout, on its own extraction, gave:
+Its final layout, on its own extraction, gave (the flow's final timing, which equalled sign-off's in r09):
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +46,12 @@ Its final layout, on its own extraction, gave:
      - +3.146
      - **-0.225** (hold TNS -8.239)
 
-Setup went from -1.069 to -0.519 ns, but hold failed on the macros' inputs (74 endpoints at the slow corner, 142 at
+Setup went from -1.069 to -0.519 ns, but hold failed, mostly on the macros' inputs (74 endpoints at the slow corner, 142 at
 the fast corner): in the ECO session, hold repair timed the chains' new nets unrouted, at 0.10 ns a buffer, while the
 extraction gave 0.195 ns (eight buffers moved ``u_tx_store1``'s clock by 1.56 ns at the slow corner). The run was
 stopped in its sign-off step, and r10 is a trial, not a release.
 
-Two earlier findings of the same work are in the ECO's comments: when the edits came after ``repair_timing``, a
+Two earlier findings of the same work, on a copy of r09's routed layout: when the edits came after ``repair_timing``, a
 single buffer ahead of a macro clock was timed 0.44 ns slow (0.10 ns before it, as the Liberty gives) and hold
 repair put 2 ns of delay cells into ``u_rx_store0``'s write data (WNS -0.924 ns on that trial); the edits therefore
 come first.
@@ -64,13 +65,14 @@ Five attempts were started from the ECO, the first four in the release clone:
    buffer: round 1 stopped when the router refused the antenna round after its diodes (DRT-0352, congested
    guides), after a clean detailed route.
 2. The same with antenna repair in round 2 only, and a refused antenna round taking its diodes out again: round 1
-   finished, but its layout read back in round 2 with wires that the router rejects (DRT-1010, non-orthogonal) and
-   an extraction 6 ns off (-6.094 ns), and round 2 stopped.
+   finished, but its layout read back in round 2 with wires that the router rejects (DRT-1010, non-orthogonal),
+   its extraction timed at -6.094 ns, and round 2 stopped.
 3. One round as in r10 with the macro chains switched off (``eco_macro_max_delays 0``) and the antenna fallback
    kept: the router refused the antenna round again (DRT-0352), the fallback took the 82 diodes out, and the
    router's own check then stopped on the same congested guides. ``check_antennas`` found no violation after the
-   diodes came out, where it had found 32 nets before: that round's global routing had taken the wires of the
-   nets that it treated, so the fallback would have left them open, and it was dropped.
+   diodes came out, where it had found 32 nets before, which most likely means that the round's global routing
+   had already taken the wires of the nets that it treated; the fallback could leave them open, and it was
+   dropped.
 4. One round, with antennas repaired on the global routes of the rerouted nets before the one detailed route, as
    the global-route stage does: with most nets routed in detail, ``repair_antennas`` inserted 105 diodes and two
    jumpers, and the detailed router then stopped on a net with no wiring it can read (DRT-0310).
@@ -86,16 +88,19 @@ Outcome
 
 None of the ECO variants with the scripted edits gave a layout that is better than r09's in every class: r10 gained
 0.55 ns of setup and lost hold, and the r11 attempts either stopped or extracted worse. The flow's ECO is therefore
-r09's again (sizing and pin swaps, hold repair, antenna rounds after the detailed route), ``flow/eco_timing.tcl`` is out of the tree, and
-the release figures stay those of r09 (``runs/r09_release_run.rst``). What these runs settled:
+r09's again (sizing and pin swaps, hold repair, antenna rounds after the detailed route), ``flow/eco_timing.tcl``
+is out of the tree, and the release figures stay those of r09 (``runs/r09_release_run.rst``). What these runs
+settled:
 
 * Nets that an ECO session creates are timed unrouted there, and a hold repair in the same session then misjudges
-  any path through them: by 0.44 ns a buffer when the nets come after ``repair_timing``, and by about 0.1 ns a buffer
-  before it. A useful-skew chain needs its buffers placed where the ECO can time their wires.
-* A second ECO round that reads back the first round's layout met wires that the router rejects (DRT-1010) and an
-  extraction 6 ns off; the ECO stays one round.
+  any path through them: a buffer of a macro clock chain was timed at 0.44 ns when its nets came after
+  ``repair_timing`` and at 0.10 ns before it, where the extraction gave 0.195 ns. A useful-skew chain needs its
+  buffers placed where the ECO can time their wires.
+* A second ECO round that reads back the first round's layout met wires that the router rejects (DRT-1010) and
+  timing at -6.094 ns; the ECO stays one round.
 * Post-route antenna rounds are refused (DRT-0352) where the global router reports no room for the diodes' nets
-  (GRT-0704), and that round has then already taken the wires of the nets it treats; no fallback is safe there.
+  (GRT-0704), and that round has most likely taken the wires of the nets it treats already; taking its diodes
+  out is then no safe fallback.
 
 Not settled: why nets rerouted in attempt 5 came out long, and a fix for the early capture clocks of the counters.
 

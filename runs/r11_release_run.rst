@@ -46,10 +46,10 @@ Its final layout, on its own extraction, gave (the flow's final timing, which eq
      - +3.146
      - **-0.225** (hold TNS -8.239)
 
-Setup went from -1.069 to -0.519 ns, but hold failed, mostly on the macros' inputs (74 endpoints at the slow corner, 142 at
-the fast corner): in the ECO session, hold repair timed the chains' new nets unrouted, at 0.10 ns a buffer, while the
-extraction gave 0.195 ns (eight buffers moved ``u_tx_store1``'s clock by 1.56 ns at the slow corner). The run was
-stopped in its sign-off step, and r10 is a trial, not a release.
+Setup went from -1.069 to -0.519 ns, but hold failed, mostly on the macros' inputs (74 endpoints at the slow corner,
+142 at the fast corner): in the ECO session, hold repair timed the chains' new nets unrouted, at 0.10 ns a buffer,
+while the extraction gave 0.195 ns (eight buffers moved ``u_tx_store1``'s clock by 1.56 ns at the slow corner). The
+run was stopped in its sign-off step, and r10 is a trial, not a release.
 
 Two earlier findings of the same work, on a copy of r09's routed layout: when the edits came after ``repair_timing``, a
 single buffer ahead of a macro clock was timed 0.44 ns slow (0.10 ns before it, as the Liberty gives) and hold

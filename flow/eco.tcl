@@ -61,6 +61,72 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Pins over their slew limit on the extracted layout: the net's driver takes larger sizes of its own function until
+# the pin's slew is below eco_slew_aim of its limit. r09 left u_rx_store1's A_ADDR[4] at 0.639 ns against the
+# macro's 0.595 ns, behind an inv_1 on a path with 3.7 ns of slack that setup repair had no reason to touch. The
+# resizing keeps the net's wires; the resized cell's nets are routed again below.
+set eco_slew_aim 0.9
+proc dont_use_name {name} {
+    foreach pattern $::dont_use { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+proc larger_sizes {master} {
+    if {![regexp {^(.+)_([0-9]+)$} $master -> function size]} { return {} }
+    set sizes {}
+    foreach cell [get_lib_cells ${function}_*] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $function]_(\[0-9\]+)\$" $name -> other] && $other > $size
+                && ![dont_use_name $name]} {
+            lappend sizes [list $other $name]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 -unique $sizes] {lindex $item 1}]
+}
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set slew_report $report_dir/eco_slew_before.txt
+report_check_types -max_slew -violators -digits 3 > $slew_report
+set file [open $slew_report]
+set slew_lines [split [read $file] \n]
+close $file
+set slew_pins {}
+foreach line $slew_lines {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit slew slack]} {
+        error "ECO: unparsed slew report line: $line"
+    }
+    if {![dict exists $slew_pins $name] || $limit < [dict get $slew_pins $name]} { dict set slew_pins $name $limit }
+}
+set slew_log {}
+dict for {name limit} $slew_pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { error "ECO: the slew report names $name, which is no pin" }
+    set driver ""
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} { set driver $other }
+    }
+    if {$driver eq ""} {
+        lappend slew_log [format "%s: %.3f ns against %.3f, no driving cell" $name [pin_slew $pin] $limit]
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set before [pin_slew $pin]
+    foreach size [larger_sizes $master] {
+        if {[pin_slew $pin] <= $eco_slew_aim * $limit} break
+        foreach other [get_pins -of_objects $cell] { touch_pin [get_full_name $other] }
+        replace_cell $cell [lindex [get_lib_cells $size] 0]
+        incr fixes
+    }
+    lappend slew_log [format "%s: %.3f -> %.3f ns against %.3f, driver %s %s -> %s" $name $before [pin_slew $pin] \
+        $limit [get_full_name $cell] $master [get_property $cell ref_name]]
+}
+set file [open $report_dir/eco_slew.txt w]
+foreach line $slew_log { puts $file $line }
+close $file
+puts "ECO slew repair:\n[join $slew_log \n]"
 source flow/eco_fixes.tcl
 
 # Only new and resized cells may move

@@ -65,6 +65,30 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_tns_percent -skip_last_gasp
+report_stage_timing groute_first_repair
+
+# Edits that the resizer does not make (flow/groute_edits.tcl): delay ahead of the clock of a macro whose write
+# ports miss setup, larger clock buffers where clock sinks are slow, and buffers after overloaded gates. The
+# changed nets are routed, and a second pass of macro clock delay measures its buffers on their routes. Setup is
+# then repaired again, and hold repair sees the edits.
+source flow/groute_edits.tcl
+proc route_edits {} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::congestion
+    estimate_parasitics -global_routing
+}
+global_route -start_incremental
+set edits [edit_macro_clock_delays 1]
+incr edits [edit_clock_slew]
+incr edits [edit_buffer_stages]
+route_edits
+global_route -start_incremental
+incr edits [edit_macro_clock_delays 2]
+route_edits
+write_edit_log
+puts "groute edits $edits"
+report_stage_timing groute_edits
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_tns_percent -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

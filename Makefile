@@ -56,9 +56,14 @@ ci:
 # Every stage from the RTL to the GDS and views, then the sign-off command and the project's own checks.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# The command's status waits in a file while the own checks run, so that the line with $(MAKE), which even
+# 'make -n' executes, holds no sign-off run.
+SIGNOFF_STATUS := $(FLOW_OUT)/signoff.status
 signoff: gds views
-	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final || status=1; exit $$status
+	rm -f $(SIGNOFF_STATUS)
+	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final
+	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff run exited with $$status"; exit 1; }
 
 clean:
 	rm -rf build/flow build/signoff

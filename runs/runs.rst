@@ -148,3 +148,13 @@ something are beside this file.
      - not run
      - 2.290
      - r11
+   * - release run, timing edits at global route, slew repair in the ECO
+     - S3 staging, BIST kept
+     - GDS, whole sign-off run
+     - -0.106
+     - -0.6
+     - +0.029
+     - 0
+     - see r12
+     - 2.291
+     - r12

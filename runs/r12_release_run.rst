@@ -159,6 +159,18 @@ What is left
 * routing top_layer stays a 'tool:' row (the 65 signal ports in their bond pads); retried before this run on r09's
   layout with ``signoff run --only lock,routing`` and again in this whole run, with the same result.
 
+Trial t13: repair again after routing every net anew
+----------------------------------------------------
+
+After r12, its global-route stage was run once more from r09's decap checkpoint (the same scripts and 8 threads,
+so it repeated r12 step for step up to the point of change), with one addition: after routing every net anew, a
+further setup and hold repair and an incremental route. On the new routes, before antenna repair, timing read
+-0.497 ns of setup and -0.467 ns of hold; the further repair took it to -0.342 ns (TNS -5.2 ns) and +0.035 ns of
+hold. Its incremental route then left one gcell over its horizontal capacity by one track (at 1,591 by 1,094 um, nets
+``u_rx_m12/_03735_`` and ``net11``), and the stage stopped on its overflow check, as written. The change is not in
+the flow. What to try next at this point: give that incremental route more congestion iterations, or route anew
+once more, before judging its overflow.
+
 A defect of the Makefile, found on the way
 ------------------------------------------
 

@@ -158,3 +158,13 @@ something are beside this file.
      - see r12
      - 2.291
      - r12
+   * - trial: repair again after global routing anew
+     - S3 staging, BIST kept
+     - global route (stopped on one gcell of overflow)
+     - -0.342
+     - -5.2
+     - +0.035
+     - 1 gcell
+     - not run
+     -
+     - t13, in r12

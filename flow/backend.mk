@@ -22,7 +22,7 @@ DECAP_INPUTS := $(REPAIR_ODB) flow/decap_spares.tcl $(BACKEND_COMMON)
 GROUTE_INPUTS := $(DECAP_ODB) flow/groute.tcl flow/groute_edits.tcl $(BACKEND_COMMON)
 DROUTE_INPUTS := $(GROUTE_ODB) flow/droute.tcl flow/route_watch.py $(BACKEND_COMMON)
 FINISH_INPUTS := $(DROUTE_ODB) flow/finish.tcl $(BACKEND_COMMON)
-ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
+ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/eco_clock.tcl flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
 GDS_INPUTS := $(FINAL_ODB) flow/gds.py
 VIEWS_INPUTS := $(FINAL_ODB) flow/views.tcl $(BACKEND_COMMON)
 
@@ -81,13 +81,18 @@ $(DROUTE_ODB): $(FLOW_OUT)/droute.stamp
 $(ROUTED_ODB): $(FLOW_OUT)/finish.stamp
 	$(call backend_stage,finish,flow/finish.tcl)
 
-# ECO repair and rerouting on the routed layout, then the final layout's timing on its own extraction
+# ECO repair and rerouting on the routed layout (round 1), the clock edits on round 1's own extraction (round 2),
+# then the final layout's timing on its own extraction
 $(FINAL_ODB): $(FLOW_OUT)/eco.stamp
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	EXTRACT_ODB=$(ROUTED_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco_extract.log \
 		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco_extract.log; exit 1)
 	$(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco.log -- \
 		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco.log; exit 1)
+	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco2 $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco2_extract.log \
+		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco2_extract.log; exit 1)
+	ECO_ROUND=2 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco2.log -- \
+		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco2.log; exit 1)
 	$(call backend_stage,final_timing,flow/final_timing.tcl)
 
 $(FINAL_GDS): $(FLOW_OUT)/gds.stamp

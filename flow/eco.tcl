@@ -1,17 +1,26 @@
-# ECO on the routed database: repair on the extracted layout, the listed fixes, incremental routing, antenna
-# repair and fill (openroad)
+# ECO on the routed database, in two rounds (openroad). ECO_ROUND=1 (the default): repair on the extracted layout,
+# the listed fixes, incremental routing, antenna repair and fill, from the routed database into the final one.
+# ECO_ROUND=2: the clock edits of flow/eco_clock.tcl on the final database, read on its own extraction, since
+# round 1's repair read 0.104 ns of setup slack in its session where the rerouted layout gave -0.106 ns (r12).
 source flow/backend_setup.tcl
 set_thread_count $threads
-read_db $routed_dir/$top.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} { error "ECO: no round $eco_round" }
+set round_suffix [expr {$eco_round == 1 ? "" : 2}]
+read_db [expr {$eco_round == 1 ? "$routed_dir/$top.odb" : "$final_dir/$top.odb"}]
 set block [ord::get_db_block]
-set eco_dir $out_dir/eco
+set eco_dir $out_dir/eco$round_suffix
 file mkdir $eco_dir
 
-# Timing of the routed layout on the parasitics that flow/extract.tcl wrote
+# Timing of the layout on the parasitics that flow/extract.tcl wrote
 load_extracted_timing $eco_dir
-report_stage_timing routed
-report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-    > $report_dir/routed_paths.txt
+if {$eco_round == 1} {
+    report_stage_timing routed
+    report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > $report_dir/routed_paths.txt
+} else {
+    report_stage_timing eco_round1
+}
 
 # Cells and connections before the edits
 proc instance_state {inst} {
@@ -58,76 +67,80 @@ proc resize {instance cell} {
 # plain fill comes out first: remove_fillers also takes the decap cells, which left the release run with none.
 foreach inst [instances_of sg13g2_fill_*] { odb::dbInst_destroy $inst }
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {$eco_round == 1} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
+        -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
-# Pins over their slew limit on the extracted layout: the net's driver takes larger sizes of its own function until
-# the pin's slew is below eco_slew_aim of its limit. r09 left u_rx_store1's A_ADDR[4] at 0.639 ns against the
-# macro's 0.595 ns, behind an inv_1 on a path with 3.7 ns of slack that setup repair had no reason to touch. The
-# resizing keeps the net's wires; the resized cell's nets are routed again below.
-set eco_slew_aim 0.9
-proc dont_use_name {name} {
-    foreach pattern $::dont_use { if {[string match $pattern $name]} { return 1 } }
-    return 0
-}
-proc larger_sizes {master} {
-    if {![regexp {^(.+)_([0-9]+)$} $master -> function size]} { return {} }
-    set sizes {}
-    foreach cell [get_lib_cells ${function}_*] {
-        set name [get_name $cell]
-        if {[regexp "^[string map {. \\.} $function]_(\[0-9\]+)\$" $name -> other] && $other > $size
-                && ![dont_use_name $name]} {
-            lappend sizes [list $other $name]
+    # Pins over their slew limit on the extracted layout: the net's driver takes larger sizes of its own function until
+    # the pin's slew is below eco_slew_aim of its limit. r09 left u_rx_store1's A_ADDR[4] at 0.639 ns against the
+    # macro's 0.595 ns, behind an inv_1 on a path with 3.7 ns of slack that setup repair had no reason to touch. The
+    # resizing keeps the net's wires; the resized cell's nets are routed again below.
+    set eco_slew_aim 0.9
+    proc dont_use_name {name} {
+        foreach pattern $::dont_use { if {[string match $pattern $name]} { return 1 } }
+        return 0
+    }
+    proc larger_sizes {master} {
+        if {![regexp {^(.+)_([0-9]+)$} $master -> function size]} { return {} }
+        set sizes {}
+        foreach cell [get_lib_cells ${function}_*] {
+            set name [get_name $cell]
+            if {[regexp "^[string map {. \\.} $function]_(\[0-9\]+)\$" $name -> other] && $other > $size
+                    && ![dont_use_name $name]} {
+                lappend sizes [list $other $name]
+            }
         }
+        return [lmap item [lsort -integer -index 0 -unique $sizes] {lindex $item 1}]
     }
-    return [lmap item [lsort -integer -index 0 -unique $sizes] {lindex $item 1}]
+    proc pin_slew {pin} {
+        return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set slew_report $report_dir/eco_slew_before.txt
+    report_check_types -max_slew -violators -digits 3 > $slew_report
+    set file [open $slew_report]
+    set slew_lines [split [read $file] \n]
+    close $file
+    set slew_pins {}
+    foreach line $slew_lines {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit slew slack]} {
+            error "ECO: unparsed slew report line: $line"
+        }
+        if {![dict exists $slew_pins $name] || $limit < [dict get $slew_pins $name]} { dict set slew_pins $name $limit }
+    }
+    set slew_log {}
+    dict for {name limit} $slew_pins {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} { error "ECO: the slew report names $name, which is no pin" }
+        set driver ""
+        foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $other direction] eq "output"} { set driver $other }
+        }
+        if {$driver eq ""} {
+            lappend slew_log [format "%s: %.3f ns against %.3f, no driving cell" $name [pin_slew $pin] $limit]
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set before [pin_slew $pin]
+        foreach size [larger_sizes $master] {
+            if {[pin_slew $pin] <= $eco_slew_aim * $limit} break
+            foreach other [get_pins -of_objects $cell] { touch_pin [get_full_name $other] }
+            replace_cell $cell [lindex [get_lib_cells $size] 0]
+            incr fixes
+        }
+        lappend slew_log [format "%s: %.3f -> %.3f ns against %.3f, driver %s %s -> %s" $name $before [pin_slew $pin] \
+            $limit [get_full_name $cell] $master [get_property $cell ref_name]]
+    }
+    set file [open $report_dir/eco_slew.txt w]
+    foreach line $slew_log { puts $file $line }
+    close $file
+    puts "ECO slew repair:\n[join $slew_log \n]"
+    source flow/eco_fixes.tcl
+} else {
+    source flow/eco_clock.tcl
 }
-proc pin_slew {pin} {
-    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-set slew_report $report_dir/eco_slew_before.txt
-report_check_types -max_slew -violators -digits 3 > $slew_report
-set file [open $slew_report]
-set slew_lines [split [read $file] \n]
-close $file
-set slew_pins {}
-foreach line $slew_lines {
-    if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit slew slack]} {
-        error "ECO: unparsed slew report line: $line"
-    }
-    if {![dict exists $slew_pins $name] || $limit < [dict get $slew_pins $name]} { dict set slew_pins $name $limit }
-}
-set slew_log {}
-dict for {name limit} $slew_pins {
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} { error "ECO: the slew report names $name, which is no pin" }
-    set driver ""
-    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-        if {[get_property $other direction] eq "output"} { set driver $other }
-    }
-    if {$driver eq ""} {
-        lappend slew_log [format "%s: %.3f ns against %.3f, no driving cell" $name [pin_slew $pin] $limit]
-        continue
-    }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    set before [pin_slew $pin]
-    foreach size [larger_sizes $master] {
-        if {[pin_slew $pin] <= $eco_slew_aim * $limit} break
-        foreach other [get_pins -of_objects $cell] { touch_pin [get_full_name $other] }
-        replace_cell $cell [lindex [get_lib_cells $size] 0]
-        incr fixes
-    }
-    lappend slew_log [format "%s: %.3f -> %.3f ns against %.3f, driver %s %s -> %s" $name $before [pin_slew $pin] \
-        $limit [get_full_name $cell] $master [get_property $cell ref_name]]
-}
-set file [open $report_dir/eco_slew.txt w]
-foreach line $slew_log { puts $file $line }
-close $file
-puts "ECO slew repair:\n[join $slew_log \n]"
-source flow/eco_fixes.tcl
 
 # Only new and resized cells may move
 set held {}
@@ -173,24 +186,24 @@ foreach name $touched {
 puts "ECO: $changed_insts cells new, moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $report_dir/eco${round_suffix}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
 # Antennas on the new wires: diodes where the ratio is broken, then the router again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+    detailed_route -output_drc $report_dir/eco${round_suffix}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
     incr rounds
 }
-check_antennas -report_file $report_dir/eco_antennas.txt
+check_antennas -report_file $report_dir/eco${round_suffix}_antennas.txt
 
 # Plain fill only: decap cells as fill break M1.b next to routed wires
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-drt::check_drc -output_file $report_dir/eco_drc_final.rpt
+drt::check_drc -output_file $report_dir/eco${round_suffix}_drc_final.rpt
 set markers 0
-set file [open $report_dir/eco_drc_final.rpt]
+set file [open $report_dir/eco${round_suffix}_drc_final.rpt]
 foreach line [split [read $file] \n] { if {[string match "violation type:*" $line]} { incr markers } }
 close $file
 
@@ -199,7 +212,7 @@ write_def $final_dir/$top.def
 write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final_dir/$top.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
 
-set file [open $report_dir/eco.txt w]
+set file [open $report_dir/eco$round_suffix.txt w]
 puts $file "fixes_listed $fixes"
 puts $file "cells_changed $changed_insts"
 puts $file "nets_rerouted $rerouted"
@@ -207,4 +220,4 @@ puts $file "antenna_rounds $rounds"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 close $file
-puts [exec cat $report_dir/eco.txt]
+puts [exec cat $report_dir/eco$round_suffix.txt]

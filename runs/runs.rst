@@ -168,3 +168,13 @@ something are beside this file.
      - not run
      -
      - t13, in r12
+   * - trial: clock edits as a second ECO round on r12's final layout
+     - S3 staging, BIST kept
+     - ECO round 2, final timing, sign-off slack and clocks
+     - +0.024
+     - 0.0
+     - +0.029
+     - 0
+     - not run
+     - 2.291
+     - t14, in r13

@@ -33,3 +33,176 @@ round. The flow's final timing read +0.024 ns of setup at func slow (TNS 0) and 
 command on t14's database (``signoff run --only lock,parasitics,slack,clocks,electrical``) passed every slack,
 clock and electrical item; its only failures were the two pending rows with nothing left under them, which this
 change removes.
+
+The release run
+---------------
+
+r13 is ``make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS=--record`` in the release clone at the commit that
+added the second ECO round. Every stage up to the routed checkpoint was r12's (their inputs had not changed, so
+``make`` kept them); the run redid the ECO, both rounds, and everything after it. Round 1 repeated r12's ECO step
+for step (111 cells resized, 53 hold buffers, the same slew fix, -0.106 ns on its re-extraction), and round 2
+repeated trial t14's edits (``reports/eco_clock.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - notes
+   * - routed, extracted
+     - -0.528
+     - -37.6
+     - -0.155 (slow)
+     - as r12
+   * - ECO round 1, extracted
+     - -0.106
+     - -0.606
+     - +0.029
+     - as r12: 161 cells new, moved or resized, 2,547 nets rerouted, two antenna rounds, 0 router violations
+   * - ECO round 2, extracted (final)
+     - +0.024
+     - 0
+     - +0.029
+     - 5 ``dlygate4sd1_1`` and 4 ``buf_1`` ahead of 15 clock pins, 2 sink buffers; 11 cells new, 2,128 nets
+       rerouted (the spares' tie nets among them), no antenna round, 0 router violations
+
+The eleven clock edits, with the slacks that round 2 read before routing them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - cell
+     - clock pins
+     - setup at the ends (ns)
+     - hold into the registers (ns)
+   * - ``clknet_leaf_1180``
+     - ``dlygate4sd1_1``
+     - ``u_rx_drop`` ``rd_ptr[86]``
+     - -0.106 to +0.082
+     - 0.219 to 0.134
+   * - ``clknet_leaf_1181``
+     - ``dlygate4sd1_1``
+     - ``rd_ptr[69]``, ``rd_ptr[89]``
+     - -0.093 to +0.109
+     - 0.224 to 0.139
+   * - ``clknet_leaf_1174``
+     - ``dlygate4sd1_1``
+     - ``rd_ptr[68]``, ``rd_ptr[88]``
+     - -0.081 to +0.119
+     - 0.207 to 0.119
+   * - ``clknet_leaf_1179``
+     - ``dlygate4sd1_1``
+     - ``rd_ptr[85]``
+     - -0.064 to +0.123
+     - 0.192 to 0.108
+   * - ``clknet_leaf_1175``
+     - ``dlygate4sd1_1``
+     - ``rd_ptr[67]``, ``rd_ptr[87]``
+     - -0.053 to +0.147
+     - 0.217 to 0.123
+   * - ``clknet_leaf_1178``
+     - ``buf_1``
+     - ``rd_ptr[65]``, ``rd_ptr[66]``
+     - -0.040 to +0.058
+     - 0.239 to 0.196
+   * - ``clknet_8_156_0``
+     - ``buf_1``
+     - ``u_rx_m12`` ``wr_ptr[364]``
+     - -0.039 to +0.052
+     - 0.279 to 0.243
+   * - ``macro_clkbuf_u_core_u_rx_store0_u_macro_net``
+     - ``buf_1``
+     - ``u_rx_store0`` A_CLK, B_CLK, A_BIST_CLK, B_BIST_CLK
+     - -0.032 to +0.173
+     - 0.248 to 0.159
+   * - ``clknet_leaf_917``
+     - ``buf_1``
+     - ``u_rx_m12`` ``wr_ptr[359]``
+     - -0.008 to +0.081
+     - 0.234 to 0.198
+   * - ``clknet_split_59``
+     - ``buf_2`` (slew)
+     - ``u_tx_m12`` ``slips_waiting[3]``
+     - 
+     - 0.087 to 0.131
+   * - ``clknet_split_60``
+     - ``buf_2`` (slew)
+     - ``u_tx_m12`` ``store_word[80]``
+     - 
+     - 0.217 to 0.174
+
+Setup from the delayed registers stayed at 1.27 ns or more.
+
+Sign-off
+--------
+
+Figures are from the whole run of r13, which wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r12 (whole run)
+     - r13 (whole run)
+   * - setup WNS, func slow
+     - -0.106 ns, 13 of 24,387 endpoints, TNS -0.606 ns
+     - +0.024 ns (typical +2.837 ns, fast +3.171 ns; shift slow +8.686 ns)
+   * - hold, worst scene
+     - +0.029 ns
+     - +0.029 ns (func slow; func fast +0.031 ns, shift fast +0.030 ns)
+   * - clocks
+     - 230.5 ps at the typical corner, 1 of 11,353 pins
+     - 148.41 ps at the typical corner (``u_tx_m12`` ``g_ds2[19].g_ds1[2].read_q[3]``), 0 of 11,353 pins over 150 ps;
+       port skew within its limits
+   * - electrical
+     - 19 of 19 items (after the pending row was removed)
+     - 19 of 19 items
+   * - routing
+     - top_layer only (a 'tool:' row), signoff 1.6d
+     - top_layer only (a 'tool:' row), signoff 1.6d; 0 router violations
+   * - drc, lvs
+     - 0 violations (4,295 s); 25 of 25
+     - 0 violations (3,923 s); 25 of 25
+   * - gatesim, antenna, parasitics
+     - 12 of 12, 0 nets, 3 of 3 corners
+     - 12 of 12, 0 nets, 3 of 3 corners
+   * - power, ir
+     - 115.5 mW, 1.06% (12.7 mV)
+     - 115.6 mW, 1.06% (12.7 mV), limit 1.6%
+   * - bench, coverage, mutants
+     - 134.217 Mb/s, lines 97.5%, branches 95.3%, mutants 86.7% and 80.0%
+     - the same figures
+   * - lock, design, size, equiv, rtl, structure, crossings, placement, grid, macros, corners, sdc, constrained,
+       exceptions, goals
+     - pass
+     - pass
+
+.. code-block:: text
+
+   SIGNOFF OPEN lodicule_m13 (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+The project's own checks in the same ``make signoff`` passed: utilization 61.54% of the final layout (52.64% at the
+floorplan), decap 321.5 pF in 10,064 cells, spare cells 2.69% (2,106 of 78,255 instances) with a reach of 193.5 um,
+eight scan chains of 1,418 and 1,419 flops shifted, the MBIST run on the final netlist with both faulted ports
+found, no unknown control output in the four-state run (6,913 samples), and the clock table (skew of ``clk_core``
+1.508 ns at the slow corner over all 10,741 sinks, the macros 0.137 ns ahead of the registers' mean).
+
+What is left
+------------
+
+* routing top_layer stays a 'tool:' row: the 65 signal ports lie in the TopMetal2 bond pads of their pad cells, and
+  the check counts them as nets above Metal5. Retried in this whole run with signoff 1.6d, with the same result.
+* Thin margins, all passing: setup +0.024 ns at func slow, hold +0.029 ns, and register clock pins up to 148.41 ps
+  at the typical corner against 150 ps. The pins near the limit (``u_tx_m12`` ``read_q`` registers of two DS1
+  slots, 147 to 148 ps) read 0.184 to 0.192 ns at the slow corner on r12's layout, whose clock nets r13 keeps,
+  under round 2's 0.20 ns aim, so the ECO leaves them; a later reroute of their nets could take them over.
+* The clock table of the own checks reports the slew at every tree pin, not only at register clock pins: tree buffer
+  inputs reach 0.742 ns at the slow corner and 0.609 ns at the typical corner (``clkbuf_leaf_999``'s input). No
+  limit holds them, since the SDC sets no clock-path slew limit and the sign-off check reads register clock pins;
+  they are within Liberty's limits (electrical passes).
+* Five of the clock edits are delay cells (``dlygate4sd1_1``) in clock paths; their delay varies more with the
+  corner than a buffer's (0.18 ns slow, 0.07 ns fast), which the guard read at both corners in both modes.

@@ -178,3 +178,13 @@ something are beside this file.
      - not run
      - 2.291
      - t14, in r13
+   * - release run, clock edits as a second ECO round
+     - S3 staging, BIST kept
+     - GDS, whole sign-off run (SIGNOFF OPEN: routing top_layer, a 'tool:' row)
+     - +0.024
+     - 0.0
+     - +0.029
+     - 0
+     - 0
+     - 2.291
+     - r13

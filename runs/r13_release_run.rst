@@ -206,3 +206,23 @@ What is left
   they are within Liberty's limits (electrical passes).
 * Five of the clock edits are delay cells (``dlygate4sd1_1``) in clock paths; their delay varies more with the
   corner than a buffer's (0.18 ns slow, 0.07 ns fast), which the guard read at both corners in both modes.
+
+Trial t15: the sink-slew aim read at the typical corner
+-------------------------------------------------------
+
+After r13, round 2 was run once more alone on r12's final database (the input that r13's round 2 had), with the
+sink-slew test read where the specification sets the limit: the session also loaded the typical corner in func mode
+on the nominal extraction, and every register clock pin over 140 ps there got a buffer beside it, under the same
+guard. Seven pins were over: ``slips_waiting[3]`` and three ``read_q`` registers in each of two DS1 slots of
+``u_tx_m12`` (141 to 148 ps, each three on one leaf of a gated clock), so three ``sg13g2_buf_2`` went in;
+``store_word[80]`` (126 ps) took none. The delay cells were r13's.
+
+The sign-off command on t15's database (``signoff run --only lock,parasitics,slack,clocks,electrical``) read the
+worst clock pin at 124.05 ps (r13: 148.41 ps) and setup at +0.024 ns, but hold missed in both modes at every
+corner: -0.034 ns at the slow corner and -0.022 ns at the fast, on the scan path from
+``g_ds2[19].g_ds1[0].read_q[0]`` into ``g_ds2[15].g_ds1[0].read_q[0]``'s scan input, two endpoints. The guard had
+read hold into those registers as 0.032 ns before and 0.047 ns after the buffer. The new buffer's own net has no
+extracted parasitics in that session, and once routed and extracted the buffer added 0.11 ns to the clock at the fast
+corner (45 fF on a ``buf_2``). So the guard misjudges a sink buffer's effect on hold by up to 0.07 ns where hold is
+already thin. The change is not in the flow: r13's scripts stand. Before the aim moves to the typical corner, the
+guard must read the new nets on a wire estimate, or the round must end with a hold repair on a further extraction.

@@ -188,3 +188,13 @@ something are beside this file.
      - 0
      - 2.291
      - r13
+   * - trial: sink-slew aim read at the typical corner, on r12's final layout
+     - S3 staging, BIST kept
+     - ECO round 2, final timing, sign-off slack and clocks
+     - +0.024
+     - 0.0
+     - -0.034
+     - 0
+     - not run
+     - 2.291
+     - t15, in r13

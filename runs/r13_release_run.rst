@@ -206,6 +206,9 @@ What is left
   they are within Liberty's limits (electrical passes).
 * Five of the clock edits are delay cells (``dlygate4sd1_1``) in clock paths; their delay varies more with the
   corner than a buffer's (0.18 ns slow, 0.07 ns fast), which the guard read at both corners in both modes.
+* Round 2's guard reads each new net without extracted parasitics. r13's edits passed hold and setup at sign-off,
+  but trial t15 (below) showed the guard reading a sink buffer's effect on hold as a gain of 0.015 ns where the
+  extraction gave a loss of 0.066 ns; only the sign-off run, not the guard, assures the result.
 
 Trial t15: the sink-slew aim read at the typical corner
 -------------------------------------------------------

@@ -82,7 +82,7 @@ $(ROUTED_ODB): $(FLOW_OUT)/finish.stamp
 	$(call backend_stage,finish,flow/finish.tcl)
 
 # ECO repair and rerouting on the routed layout (round 1), the clock edits on round 1's own extraction (round 2),
-# then the final layout's timing on its own extraction
+# hold repair on round 2's own extraction (round 3), then the final layout's timing on its own extraction
 $(FINAL_ODB): $(FLOW_OUT)/eco.stamp
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	EXTRACT_ODB=$(ROUTED_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco_extract.log \
@@ -93,6 +93,10 @@ $(FINAL_ODB): $(FLOW_OUT)/eco.stamp
 		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco2_extract.log; exit 1)
 	ECO_ROUND=2 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco2.log -- \
 		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco2.log; exit 1)
+	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco3 $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco3_extract.log \
+		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco3_extract.log; exit 1)
+	ECO_ROUND=3 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco3.log -- \
+		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco3.log; exit 1)
 	$(call backend_stage,final_timing,flow/final_timing.tcl)
 
 $(FINAL_GDS): $(FLOW_OUT)/gds.stamp

@@ -1,25 +1,46 @@
-# ECO on the routed database, in two rounds (openroad). ECO_ROUND=1 (the default): repair on the extracted layout,
-# the listed fixes, incremental routing, antenna repair and fill, from the routed database into the final one.
-# ECO_ROUND=2: the clock edits of flow/eco_clock.tcl on the final database, read on its own extraction, since
+# ECO on the routed database, in three rounds (openroad). ECO_ROUND=1 (the default): repair on the extracted
+# layout, the listed fixes, incremental routing, antenna repair and fill, from the routed database into the final
+# one. ECO_ROUND=2: the clock edits of flow/eco_clock.tcl on the final database, read on its own extraction, since
 # round 1's repair read 0.104 ns of setup slack in its session where the rerouted layout gave -0.106 ns (r12).
+# ECO_ROUND=3: hold repair on the extraction of round 2's result, whose guard reads new nets without parasitics.
 source flow/backend_setup.tcl
 set_thread_count $threads
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round ni {1 2}} { error "ECO: no round $eco_round" }
-set round_suffix [expr {$eco_round == 1 ? "" : 2}]
+if {$eco_round ni {1 2 3}} { error "ECO: no round $eco_round" }
+set round_suffix [expr {$eco_round == 1 ? "" : $eco_round}]
 read_db [expr {$eco_round == 1 ? "$routed_dir/$top.odb" : "$final_dir/$top.odb"}]
 set block [ord::get_db_block]
 set eco_dir $out_dir/eco$round_suffix
 file mkdir $eco_dir
 
-# Timing of the layout on the parasitics that flow/extract.tcl wrote
-load_extracted_timing $eco_dir
+# Timing of the layout on the parasitics that flow/extract.tcl wrote. Round 2 also reads the typical corner in func
+# mode, where the specification limits clock pin slew: the scenes of load_extracted_timing and func_typ, every
+# Liberty and SPEF read before the first scene, as the timer asks.
+if {$eco_round != 2} {
+    load_extracted_timing $eco_dir
+} else {
+    set ::clock_tree_built 1
+    foreach corner {slow fast typ} {
+        foreach lib $liberty($corner) { read_liberty $lib }
+    }
+    foreach mode {func shift} { read_sdc -mode $mode constraints/$mode.sdc }
+    foreach corner {slow fast} { read_spef -name $corner $eco_dir/$corner.spef }
+    read_spef -name typ $eco_dir/nominal.spef
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner) -spef $corner
+        }
+    }
+    define_scene func_typ -mode func -liberty $liberty(typ) -spef typ
+    source $platform/setRC.tcl
+    set_dont_use [get_lib_cells $dont_use]
+}
 if {$eco_round == 1} {
     report_stage_timing routed
     report_checks -path_delay max -scenes {func_slow} -group_path_count 5 -fields {slew cap fanout} -digits 3 \
         > $report_dir/routed_paths.txt
 } else {
-    report_stage_timing eco_round1
+    report_stage_timing eco_round[expr {$eco_round - 1}]
 }
 
 # Cells and connections before the edits
@@ -138,8 +159,10 @@ if {$eco_round == 1} {
     close $file
     puts "ECO slew repair:\n[join $slew_log \n]"
     source flow/eco_fixes.tcl
-} else {
+} elseif {$eco_round == 2} {
     source flow/eco_clock.tcl
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
 # Only new and resized cells may move

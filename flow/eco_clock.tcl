@@ -9,9 +9,14 @@
 # less already. A macro's clock pins on the net move together, so that its ports stay aligned.
 #
 # Sink slew: r12 left one register clock pin at 0.323 ns at the slow corner (230 ps at the typical corner, against
-# 150 ps): the far load of a tree stage's split net that runs 351 um to two other tree buffers beside it. A
-# register clock pin over eco_sink_slew at the slow corner gets a buffer of its own beside it, under the same
-# guard. The tree buffers' inputs on such a net keep their slew, within Liberty's limit.
+# 150 ps): the far load of a tree stage's split net that runs 351 um to two other tree buffers beside it. The
+# session also reads the typical corner on the nominal extraction, where the specification sets the limit, and
+# the register clock pins of one net over eco_sink_slew there get a buffer beside them, under the same guard. The
+# tree buffers' inputs on such a net keep their slew, within Liberty's limit.
+#
+# The guard reads each new net without extracted parasitics, and can misjudge hold: in trial t15 it read a sink
+# buffer as a gain of 0.015 ns of hold where the extraction gave a loss of 0.066 ns. Round 3 of the ECO therefore
+# repairs hold on the extraction of this round's result.
 #
 # New nets have no extracted parasitics until the final extraction, so the choice reads them on the wire
 # estimate of a short net beside its loads; the final timing report and sign-off read them extracted.
@@ -22,11 +27,24 @@
 set eco_skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 # Setup slack aimed for at the endpoints, and kept on paths from the registers behind the cell
 set eco_skew_aim 0.05
-# Register clock pin slew at the slow corner over which the pin gets a buffer of its own. On r12 the one pin over
-# 150 ps at the typical corner read 0.323 ns at the slow corner; the others up to 0.216 ns (126 ps typical), and
-# pins at 147 to 148 ps typical read 0.184 to 0.192 ns.
-set eco_sink_slew 0.20
+# Register clock pin slew at the typical corner over which the pins get a buffer of their own: 10 ps under the
+# specification's 150 ps. r13 aimed at 0.20 ns at the slow corner instead, and left pins at 148.41 ps typical that
+# read 0.184 to 0.192 ns slow, since the two corners' ratio ran from 0.58 to 0.72 over r12's slowest pins.
+set eco_sink_slew 0.140
 set eco_sink_buffer sg13g2_buf_2
+
+# The typical corner in func mode, on the nominal extraction (scene func_typ, which flow/eco.tcl defines in round 2)
+array set eco_typ_keys {-scenes func_typ}
+set eco_typ_scenes [sta::parse_scenes_or_all eco_typ_keys]
+proc eco_typ_slew {pin} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge $::eco_typ_scenes max 0 4])}]
+        }
+    }
+    return $worst
+}
 
 set eco_clock_log {}
 
@@ -36,6 +54,13 @@ proc eco_worst_slack {args} {
     foreach path [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
         set worst [expr {min($worst, [get_property $path slack])}]
     }
+    return $worst
+}
+
+# Worst typical-corner slew over some pins
+proc eco_pins_typ_slew {pins} {
+    set worst 0.0
+    foreach pin $pins { set worst [expr {max($worst, [eco_typ_slew [get_pins $pin]])}] }
     return $worst
 }
 
@@ -109,6 +134,7 @@ proc eco_clock_undo {pins} {
 proc eco_clock_group {kind net pins insts ends cells} {
     global eco_clock_log eco_hold_margin eco_skew_aim
     lassign [eco_clock_state $insts $ends] setup_before out_before hold_before
+    set slew_before [eco_pins_typ_slew $pins]
     set out_floor [expr {min($out_before, $eco_skew_aim)}]
     set hold_floor [expr {min($hold_before, $eco_hold_margin)}]
     set kept none
@@ -142,8 +168,9 @@ proc eco_clock_group {kind net pins insts ends cells} {
     lassign $state setup out hold
     set ends_text ""
     if {[llength $ends]} { set ends_text [format "setup at ends %.3f -> %.3f, " $setup_before $setup] }
-    lappend eco_clock_log [format "%s %s: %s; %d pins (%s); %ssetup from %.3f -> %.3f, hold into %.3f -> %.3f ns" \
-        $kind $net $kept [llength $pins] [join $pins " "] $ends_text $out_before $out $hold_before $hold]
+    lappend eco_clock_log [format "%s %s: %s; %d pins (%s); %ssetup from %.3f -> %.3f, hold into %.3f -> %.3f ns, typical clock pin slew %.3f -> %.3f ns" \
+        $kind $net $kept [llength $pins] [join $pins " "] $ends_text $out_before $out $hold_before $hold \
+        $slew_before [eco_pins_typ_slew $pins]]
     return $kept
 }
 
@@ -160,10 +187,10 @@ foreach path [sta::find_timing_paths -path_delay max -slack_max 0.0 -group_path_
     dict lappend skew_groups $net [list $inst $end]
 }
 
-# Register clock pins over the slew aim at the slow corner, by net
+# Register clock pins over the slew aim at the typical corner, by net
 set slew_groups {}
 foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max_rise] <= $eco_sink_slew && [get_property $pin slew_max_fall] <= $eco_sink_slew} continue
+    if {[eco_typ_slew $pin] <= $eco_sink_slew} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     dict lappend slew_groups [get_full_name $net] [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]

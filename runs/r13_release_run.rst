@@ -227,5 +227,6 @@ corner: -0.034 ns at the slow corner and -0.022 ns at the fast, on the scan path
 read hold into those registers as 0.032 ns before and 0.047 ns after the buffer. The new buffer's own net has no
 extracted parasitics in that session, and once routed and extracted the buffer added 0.11 ns to the clock at the fast
 corner (45 fF on a ``buf_2``). So the guard misjudges a sink buffer's effect on hold by up to 0.07 ns where hold is
-already thin. The change is not in the flow: r13's scripts stand. Before the aim moves to the typical corner, the
-guard must read the new nets on a wire estimate, or the round must end with a hold repair on a further extraction.
+already thin. The change was not taken into r13. Before the aim moves to the typical corner, the guard must read the new nets
+on a wire estimate, or the round must end with a hold repair on a further extraction; run r14 took the second way
+(``runs/r14_release_run.rst``).

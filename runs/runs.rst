@@ -198,3 +198,13 @@ something are beside this file.
      - not run
      - 2.291
      - t15, in r13
+   * - release run, clock pin slew read at the typical corner, hold round after the clock edits
+     - S3 staging, BIST kept
+     - GDS, whole sign-off run (SIGNOFF OPEN: routing top_layer, a 'tool:' row)
+     - +0.024
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 2.291
+     - r14

@@ -8,57 +8,58 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of the release run r13: the pad ring with its bond pads, the two stacks of four macros at the south
+The routed chip of the release run r14: the pad ring with its bond pads, the two stacks of four macros at the south
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
-review or a failing test. `make signoff` (run r13) reaches the GDS and a whole sign-off run in both modes, which
+review or a failing test. `make signoff` (run r14) reaches the GDS and a whole sign-off run in both modes, which
 ends SIGNOFF OPEN: every check passes but one, the routing check's top layer, which stands in `signoff/pending` as a
-fault of the sign-off command (see below). Setup (+0.024 ns), hold (+0.029 ns), clock pin slew (148.41 ps against
+fault of the sign-off command (see below). Setup (+0.024 ns), hold (+0.031 ns), clock pin slew (124.05 ps against
 150 ps), DRC, LVS, gate-level simulation, antennas, parasitics, electrical limits and IR drop pass, with thin margins
-on the first three. r13 added a second ECO round of clock edits on the ECO's own extraction
-(`runs/r13_release_run.rst`); the runs are in `runs/`.
+on setup and hold. r13 and r14 added ECO rounds of clock edits and hold repair on the ECO's own extraction
+(`runs/r13_release_run.rst`, `runs/r14_release_run.rst`); the runs are in `runs/`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r13 |
-| Bench on the RTL | every run passes | 6 of 6 runs | r13 |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r13 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | r13 |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r13 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r14 |
+| Bench on the RTL | every run passes | 6 of 6 runs | r14 |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r14 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | r14 |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r14 |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
-| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.54% final | r07, r13 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.024 ns (r12: -0.106 ns, 13 endpoints; r09: -1.069 ns, 252 endpoints) | r13 |
-| Hold, every mode and corner | WNS >= 0 | +0.029 ns | r13 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r13 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass | r13 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | slew, capacitance and fanout pass (r09: one macro address pin at 0.639 ns against its 0.595 ns) | r13 |
-| Clock pin slew at the typical corner | at most 150 ps | 148.41 ps, 0 of 11,353 pins over (r12: 230.5 ps, 1 pin; r09: 315 ps, 72 pins) | r13 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 115.6 mW) | r13 |
-| Decap between the core rails | at least 300 pF, spread | 321.5 pF (10,064 cells) | r13 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.69%, 193.5 um, a tie cell each | r13 |
-| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r13 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r13 |
-| Antenna | clean | 0 nets | r13 |
-| DRC | clean, fill legal | 0 violations | r13 |
-| LVS | clean | 25 of 25 items pass | r13 |
+| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.55% final | r07, r14 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.024 ns (r12: -0.106 ns, 13 endpoints; r09: -1.069 ns, 252 endpoints) | r14 |
+| Hold, every mode and corner | WNS >= 0 | +0.031 ns | r14 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r14 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass | r14 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | slew, capacitance and fanout pass (r09: one macro address pin at 0.639 ns against its 0.595 ns) | r14 |
+| Clock pin slew at the typical corner | at most 150 ps | 124.05 ps, 0 of 11,353 pins over (r13: 148.41 ps; r12: 230.5 ps, 1 pin; r09: 315 ps, 72 pins) | r14 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 115.6 mW) | r14 |
+| Decap between the core rails | at least 300 pF, spread | 321.5 pF (10,064 cells) | r14 |
+| Spare cells | at least 1.5%, every point within 200 um | 2.69%, 193.5 um, a tie cell each | r14 |
+| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r14 |
+| MBIST on the netlist | every port | clean run passes, both faulted ports found | r14 |
+| Antenna | clean | 0 nets | r14 |
+| DRC | clean, fill legal | 0 violations | r14 |
+| LVS | clean | 25 of 25 items pass | r14 |
 
-Every figure in the table meets its target in r13. r09 fitted the flow's wire estimates to the extraction, balanced
+Every figure in the table meets its target in r14. r09 fitted the flow's wire estimates to the extraction, balanced
 the clock gates against the ungated registers and gave each spare cell its own tie cell
 (`runs/r09_release_run.rst`). r12 added, at global route, delay ahead of the macros' clocks where their write ports
 missed setup, larger clock buffers where clock pins were slow and buffers after overloaded gates, and in the ECO a
 slew repair (`runs/r12_release_run.rst`). r13 added a second ECO round on the ECO's own extraction: delay cells
 ahead of the clock pins of the registers and the macro that still missed setup, where their hold and the paths from
 them allow it, and a buffer beside a register clock pin over 0.20 ns at the slow corner (`flow/eco_clock.tcl`,
-`runs/r13_release_run.rst`).
+`runs/r13_release_run.rst`). r14 read that clock pin slew at the typical corner, with an aim of 140 ps, and added a
+third ECO round that repairs hold on the second round's own extraction (`runs/r14_release_run.rst`).
 
 One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
 above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff
-1.6d in r09, on r09's layout after the r11 trials and again before r12, and in the whole runs r12 and r13, and still
-fails. That row starts with 'tool:', and the routing-layer check of `scripts/check_floorplan.py` stands in for it
-(signals on Metal2 to Metal5).
+1.6d in r09, on r09's layout after the r11 trials and again before r12, and in the whole runs r12, r13 and r14, and
+still fails. That row starts with 'tool:', and the routing-layer check of `scripts/check_floorplan.py` stands in for
+it (signals on Metal2 to Metal5).
 
 ## Running it
 
@@ -79,7 +80,7 @@ it DRC. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write `runs/si
 |---|---|
 | `synth`, `floorplan`, `pdn`, `place` | front of the flow, one Tcl script and one checkpoint per stage in build/flow |
 | `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | back of the flow to the routed checkpoint in build/flow/routed |
-| `eco` | ECO on the routed layout, round 1: setup sizing, hold, slew sizing, antennas, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); writes build/flow/final |
+| `eco` | ECO on the routed layout, round 1: setup sizing, hold, slew sizing, antennas, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks |

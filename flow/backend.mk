@@ -24,7 +24,7 @@ DROUTE_INPUTS := $(GROUTE_ODB) flow/droute.tcl flow/route_watch.py $(BACKEND_COM
 FINISH_INPUTS := $(DROUTE_ODB) flow/finish.tcl $(BACKEND_COMMON)
 ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/eco_clock.tcl flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
 GDS_INPUTS := $(FINAL_ODB) flow/gds.py
-VIEWS_INPUTS := $(FINAL_ODB) flow/views.tcl $(BACKEND_COMMON)
+VIEWS_INPUTS := $(FINAL_ODB) flow/views.tcl scripts/checks/views.py $(BACKEND_COMMON)
 
 .PHONY: cts repair decap groute droute finish gds eco views backend
 
@@ -104,12 +104,19 @@ $(FINAL_GDS): $(FLOW_OUT)/gds.stamp
 		-rd report=$(FLOW_OUT)/reports/gds_density.txt -rd picture=$(FLOW_OUT)/reports/final.png \
 		> $(FLOW_OUT)/logs/gds.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/gds.log; exit 1)
 
-# Hand-off views: abstract, netlist and SDC in one session, then a timing view and SPEF for each corner alone
+# Hand-off views: abstract and netlist in one session, then the SDC of each mode and the timing view and SPEF of
+# each corner in a session of its own, then scripts/checks/views.py on the result
 $(VIEWS_STAMP): $(FLOW_OUT)/views.stamp
 	@mkdir -p $(FLOW_OUT)/views
+	rm -f $@
 	$(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/views.log flow/views.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/views.log; exit 1)
+	for mode in func shift; do \
+		VIEW_MODE=$$mode $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/views_$$mode.log flow/views.tcl > /dev/null \
+			|| { tail -20 $(FLOW_OUT)/logs/views_$$mode.log; exit 1; }; \
+	done
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/views_$$corner.log flow/views.tcl > /dev/null \
 			|| { tail -20 $(FLOW_OUT)/logs/views_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/checks/views.py --views $(FLOW_OUT)/views
 	touch $@

@@ -94,7 +94,7 @@
       "+test=echoes",
       "+test=spi",
       "+test=resets",
-      "+test=vectors +cases=ds2_fbit",
+      "+test=vectors +cases=ds2_fbit,ais_clear",
       "+test=vectors +cases=j1,ds3_lof"
     ]
   },

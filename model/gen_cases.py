@@ -172,6 +172,19 @@ def case_ais():
     return case
 
 
+def case_ais_clear():
+    case = short_case("ais_clear", "DS3 AIS set by two AIS M-frames and cleared by two normal ones", 11,
+                      [2, 3, 4, 5, 6, 7, 8, 9, 10])
+    case.controls[0] = lambda m: {"ais": True} if m == 3 else {}
+    case.controls[1] = lambda m: {"ais": True} if 3 <= m <= 6 else {}
+    case.notes.append("DS3 0: AIS in M-frame 3 alone, one M-frame, so AIS is never set. DS3 1: AIS in M-frames 3 "
+                      "to 6, so AIS is set at the end of M-frame 4 and cleared at the end of M-frame 8; it is read "
+                      "as set in SPE 6 and as clear from SPE 9 on. DS3 2: clean. The C bits are 0 under AIS, so "
+                      "FEBE counts the AIS M-frames, and the first AIS M-frame of DS3 0 and 1 can carry a CP-bit "
+                      "error, since its CP bits cover the last normal M-frame.")
+    return case
+
+
 def case_feac():
     case = Case("feac", "FEAC codes: valid after 10 codewords, cleared after 10 non-matching", 308,
                 [2] + list(range(20, 308, 20)), slips=True)
@@ -233,8 +246,8 @@ def case_j1():
     return case
 
 
-CASES = [case_clean, case_ds3_fbit, case_ds3_lof, case_parity, case_febe, case_rdi, case_ais, case_ds2_fbit, case_b3,
-         case_c2, case_j1, case_feac]
+CASES = [case_clean, case_ds3_fbit, case_ds3_lof, case_parity, case_febe, case_rdi, case_ais, case_ais_clear,
+         case_ds2_fbit, case_b3, case_c2, case_j1, case_feac]
 
 
 # Expected results

@@ -208,3 +208,23 @@ something are beside this file.
      - 0
      - 2.291
      - r14
+   * - release run from a clean checkout, hand-off SDC views per mode
+     - S3 staging, BIST kept
+     - GDS, whole sign-off run (SIGNOFF OPEN: routing top_layer, a 'tool:' row); the same figures as r14
+     - +0.024
+     - 0.0
+     - +0.031
+     - 0
+     - 0
+     - 2.291
+     - r15
+   * - bench with the ais_clear case, on r15's netlists
+     - S3 staging, BIST kept
+     - bench, coverage, mutants, gatesim (mutants 90.0% and 80.0%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15b, in r15

@@ -8,45 +8,49 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of the release run r14: the pad ring with its bond pads, the two stacks of four macros at the south
-corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
+The routed chip of the release run r15 (the same layout as r14): the pad ring with its bond pads, the two stacks of
+four macros at the south corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the
+north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
-review or a failing test. `make signoff` (run r14) reaches the GDS and a whole sign-off run in both modes, which
-ends SIGNOFF OPEN: every check passes but one, the routing check's top layer, which stands in `signoff/pending` as a
-fault of the sign-off command (see below). Setup (+0.024 ns), hold (+0.031 ns), clock pin slew (124.05 ps against
-150 ps), DRC, LVS, gate-level simulation, antennas, parasitics, electrical limits and IR drop pass, with thin margins
-on setup and hold. r13 and r14 added ECO rounds of clock edits and hold repair on the ECO's own extraction
-(`runs/r13_release_run.rst`, `runs/r14_release_run.rst`); the runs are in `runs/`.
+review or a failing test. `make signoff` from a clean checkout with an empty build folder (run r15, 3 hours on 8
+threads) reaches the GDS and a whole sign-off run in both modes, which ends SIGNOFF OPEN: every check passes but
+one, the routing check's top layer, which stands in `signoff/pending` as a fault of the sign-off command (see
+below). Setup (+0.024 ns), hold (+0.031 ns), clock pin slew (124.05 ps against 150 ps), DRC, LVS, gate-level
+simulation, antennas, parasitics, electrical limits and IR drop pass, with thin margins on setup and hold. r13 and
+r14 added ECO rounds of clock edits and hold repair on the ECO's own extraction (`runs/r13_release_run.rst`,
+`runs/r14_release_run.rst`). r15 repeated r14's figures exactly from a clean checkout, with the hand-off SDC views
+fixed; after it the bench gained a case that sees DS3 AIS clear (r15b, `runs/r15_release_run.rst`). The runs are in
+`runs/`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r14 |
-| Bench on the RTL | every run passes | 6 of 6 runs | r14 |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r14 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | r14 |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r14 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r15, r15b |
+| Bench on the RTL | every run passes | 6 of 6 runs (38.6 s together) | r15b |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r15, r15b |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 80.0% (r15: 86.7%, 80.0%); the survivors are listed in `tb/README.rst` | r15b |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r15, r15b |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
-| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.55% final | r07, r14 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.024 ns (r12: -0.106 ns, 13 endpoints; r09: -1.069 ns, 252 endpoints) | r14 |
-| Hold, every mode and corner | WNS >= 0 | +0.031 ns | r14 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r14 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass | r14 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | slew, capacitance and fanout pass (r09: one macro address pin at 0.639 ns against its 0.595 ns) | r14 |
-| Clock pin slew at the typical corner | at most 150 ps | 124.05 ps, 0 of 11,353 pins over (r13: 148.41 ps; r12: 230.5 ps, 1 pin; r09: 315 ps, 72 pins) | r14 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 115.6 mW) | r14 |
-| Decap between the core rails | at least 300 pF, spread | 321.5 pF (10,064 cells) | r14 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.69%, 193.5 um, a tie cell each | r14 |
-| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r14 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r14 |
-| Antenna | clean | 0 nets | r14 |
-| DRC | clean, fill legal | 0 violations | r14 |
-| LVS | clean | 25 of 25 items pass | r14 |
+| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.55% final | r07, r15 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.024 ns (r12: -0.106 ns, 13 endpoints; r09: -1.069 ns, 252 endpoints) | r15 |
+| Hold, every mode and corner | WNS >= 0 | +0.031 ns | r15 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r15 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass | r15 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | slew, capacitance and fanout pass (r09: one macro address pin at 0.639 ns against its 0.595 ns) | r15 |
+| Clock pin slew at the typical corner | at most 150 ps | 124.05 ps, 0 of 11,353 pins over (r13: 148.41 ps; r12: 230.5 ps, 1 pin; r09: 315 ps, 72 pins) | r15 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 115.6 mW) | r15 |
+| Decap between the core rails | at least 300 pF, spread | 321.5 pF (10,064 cells) | r15 |
+| Spare cells | at least 1.5%, every point within 200 um | 2.69%, 193.5 um, a tie cell each | r15 |
+| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r15 |
+| MBIST on the netlist | every port | clean run passes, both faulted ports found | r15 |
+| Antenna | clean | 0 nets | r15 |
+| DRC | clean, fill legal | 0 violations | r15 |
+| LVS | clean | 25 of 25 items pass | r15 |
 
-Every figure in the table meets its target in r14. r09 fitted the flow's wire estimates to the extraction, balanced
-the clock gates against the ungated registers and gave each spare cell its own tie cell
+Every figure in the table meets its target in r15 and r15b. r09 fitted the flow's wire estimates to the extraction,
+balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
 (`runs/r09_release_run.rst`). r12 added, at global route, delay ahead of the macros' clocks where their write ports
 missed setup, larger clock buffers where clock pins were slow and buffers after overloaded gates, and in the ECO a
 slew repair (`runs/r12_release_run.rst`). r13 added a second ECO round on the ECO's own extraction: delay cells
@@ -57,9 +61,9 @@ third ECO round that repairs hold on the second round's own extraction (`runs/r1
 
 One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
 above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff
-1.6d in r09, on r09's layout after the r11 trials and again before r12, and in the whole runs r12, r13 and r14, and
-still fails. That row starts with 'tool:', and the routing-layer check of `scripts/check_floorplan.py` stands in for
-it (signals on Metal2 to Metal5).
+1.6d in r09, on r09's layout after the r11 trials and again before r12, in the whole runs r12, r13 and r14, on r14's
+layout once more, and in r15, and still fails. That row starts with 'tool:', and the routing-layer check of
+`scripts/check_floorplan.py` stands in for it (signals on Metal2 to Metal5).
 
 ## Running it
 
@@ -73,8 +77,9 @@ placement with its constraint and macro checks (`make ci-place`), runs `signoff 
 and holds it to the floorplan and scan targets (`make check-floorplan`).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
-own checks (`make own-checks`). On 8 threads the flow takes about 80 minutes and the sign-off run about 70, most of
-it DRC. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv`.
+own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 55 minutes to the views and the sign-off
+run about 65 minutes, most of it DRC (r15). It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write
+`runs/signoff.csv`.
 
 | make target | what it does |
 |---|---|
@@ -82,7 +87,7 @@ it DRC. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write `runs/si
 | `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | back of the flow to the routed checkpoint in build/flow/routed |
 | `eco` | ECO on the routed layout, round 1: setup sizing, hold, slew sizing, antennas, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
-| `views` | hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `views` | hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own; `scripts/checks/views.py` then checks them against `constraints/` and the corners |
 | `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |

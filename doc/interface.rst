@@ -266,8 +266,9 @@ running or realigning, and ``tb_rst_n`` leaves it realigning:
        byte until a J1 slot of the STS-1, where it sends it and runs again. SPE slots carry 0x00 meanwhile.
 
 A realignment can cost up to one frame of 0x00 in the STS-1's SPE, and the first SPE after it is complete and
-correct. While an STS-1 realigns, or while the add bus has not yet shown its first C1 pulse, its mapper discards DS3
-bits and counts them (counters 60 to 62), so the far end sees a DS3 slip.
+correct. The far end sees a DS3 slip. The bytes dropped ahead of the SPE start are not counted. Once the mapper has
+built the SPE start, the start waits in the add FIFO for its J1 slot (and, after a reset, for the first C1 pulse),
+and when the FIFO stays full the mapper discards DS3 bits and counts them (counters 60 to 62).
 
 DS1 buses
 ---------
@@ -857,11 +858,13 @@ sweep restarts it, so a datapath can wait up to 512 cycles. While MBIST is busy 
 soft reset bit is cleared, and the sweep starts when the run ends. The specification derives these
 lengths and times from the synchronizer depths.
 
-After ``tb_rst_n`` the transmit stores of tributaries whose bytes were dropped slip, the mappers discard DS3 bits
-(counters 60 to 62) until the add bus runs again, and the add bus restarts each STS-1 at its first J1 marker with a
-complete SPE. The receive path loses and then regains its SPEs and frames. The framing state in the core is not
-reset, so the receive DS3s reframe as soon as the demappers find J1 again. A DS2 is out of frame while its DS3 is,
-and hunts afresh once the DS3 is back in frame.
+After ``tb_rst_n`` the transmit stores of tributaries whose bytes were dropped slip, and the add bus restarts each
+STS-1 with a complete SPE at its first J1 marker after a C1 pulse that finds the mapper's next SPE start ready. The
+mappers are in mid-SPE, so that start is built up to one SPE (125 us) after the reset. A mapper discards DS3 bits
+(counters 60 to 62) only while its start waits longer than the add FIFO takes to fill (16 bytes, about 3 us), so a
+start that meets its J1 marker sooner costs no discards. The receive path loses and then regains its SPEs and
+frames. The framing state in the core is not reset, so the receive DS3s reframe as soon as the demappers find J1
+again. A DS2 is out of frame while its DS3 is, and hunts afresh once the DS3 is back in frame.
 
 Requests that meet
 ------------------

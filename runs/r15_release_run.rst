@@ -176,10 +176,39 @@ The seven mutants still surviving, and why, are listed in ``tb/README.rst``. The
 (97 and 102) but takes 97 s of Verilator, over the 40 s that the sign-off set may take. One (104) survives the feac
 case too.
 
+r15c: checks on r15's layout in a later session
+-----------------------------------------------
+
+The routing check was tried once more on r15's layout (``signoff run --only lock,routing -D
+flow=FOLDER``, signoff 1.6d, 226 s) and failed as before, 65 ports above Metal5, each in the TopMetal2 bond pad of
+its pad cell:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 226 s
+           fail top_layer: 65 nets above Metal5: clk_core on TopMetal2 at 105.000 1590.000 um, clk_tb on TopMetal2
+           at 105.000 1721.000 um, ds1_add_data[0] on TopMetal2 at 580.000 105.000 um, ...
+
+The sign-off command's antenna check runs ``check_antennas`` by the technology LEF's rules, which see of a macro
+only what its LEF states, and the macro abstracts have no antenna data. The flow puts a diode beside each macro
+input and each gate that a macro drives. The kit's antenna deck, which reads the GDS, gives a net one diode flag from
+the whole metal stack, so it passes a gate whose diode only a higher metal joins. ``scripts/checks/antenna.py``
+runs a copy of the kit's deck, made at run time, that counts a diode at each metal step only when the layers up to
+that step join it, and judges every step at the limit without a diode (200). It fails on any marker, on a rule that
+did not run, or on a deck that no longer matches the edits. On its three small cases (``make
+check-antenna-cases``, in CI), a gate with 300 um of Metal1 and one whose diode only Metal2 joins both fail with
+seven markers, and a gate with 10 um passes. The kit's own deck passes the second of them.
+
+.. code-block:: text
+
+   antenna 0 markers in .../final/lodicule_m13.gds (31 rules, strict diode reading)
+
+It took 24 minutes on r15's GDS and is now one of the own checks of ``make signoff``.
+
 What is left
 ------------
 
-* routing top_layer stays a 'tool:' row.
+* routing top_layer stays a 'tool:' row (tried again in r15c).
 * Thin timing margins, both passing: setup +0.024 ns at func slow and hold +0.031 ns.
 * Tree buffer inputs reach 0.742 ns at the slow corner; no limit holds them.
 * Round 2 of the ECO still reads its new nets without parasitics; round 3 mends hold only.

@@ -228,3 +228,13 @@ something are beside this file.
      -
      -
      - r15b, in r15
+   * - checks on r15's layout: routing tried again, antenna ratios with diodes counted per metal step
+     - S3 staging, BIST kept
+     - routing still open on the top layer ('tool:' row); antenna 0 markers in the GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15c, in r15

@@ -45,7 +45,7 @@ fixed; after it the bench gained a case that sees DS3 AIS clear (r15b, `runs/r15
 | Spare cells | at least 1.5%, every point within 200 um | 2.69%, 193.5 um, a tie cell each | r15 |
 | Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r15 |
 | MBIST on the netlist | every port | clean run passes, both faulted ports found | r15 |
-| Antenna | clean | 0 nets | r15 |
+| Antenna | clean | 0 nets; 0 markers in the GDS with diodes counted only where the layers so far join them (`make check-antenna`) | r15, r15c |
 | DRC | clean, fill legal | 0 violations | r15 |
 | LVS | clean | 25 of 25 items pass | r15 |
 
@@ -62,7 +62,7 @@ third ECO round that repairs hold on the second round's own extraction (`runs/r1
 One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
 above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff
 1.6d in r09, on r09's layout after the r11 trials and again before r12, in the whole runs r12, r13 and r14, on r14's
-layout once more, and in r15, and still fails. That row starts with 'tool:', and the routing-layer check of
+layout once more, in r15 and on r15's layout again (r15c), and still fails. That row starts with 'tool:', and the routing-layer check of
 `scripts/check_floorplan.py` stands in for it (signals on Metal2 to Metal5).
 
 ## Running it
@@ -72,13 +72,15 @@ The test command, which `.ci/run` calls on every landing:
     bash .ci/run
 
 It runs the model's self-test and checks that the committed vectors equal a fresh generation, builds the documents,
-runs `signoff run signoff/lodicule_m13.toml --only lock,design,bench,coverage,mutants`, takes the flow through global
-placement with its constraint and macro checks (`make ci-place`), runs `signoff run --early` on the placed database
-and holds it to the floorplan and scan targets (`make check-floorplan`).
+runs the antenna check on its small cases (`make check-antenna-cases`), runs `signoff run
+signoff/lodicule_m13.toml --only lock,design,bench,coverage,mutants`, takes the flow through global placement with
+its constraint and macro checks (`make ci-place`), runs `signoff run --early` on the placed database and holds it
+to the floorplan and scan targets (`make check-floorplan`).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
 own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 55 minutes to the views and the sign-off
-run about 65 minutes, most of it DRC (r15). It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write
+run about 65 minutes, most of it DRC (r15). The own checks then take about half an hour, 24 minutes of it the
+antenna check (r15c). It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write
 `runs/signoff.csv`.
 
 | make target | what it does |
@@ -88,7 +90,8 @@ run about 65 minutes, most of it DRC (r15). It runs outside CI. `SIGNOFF_ARGS=--
 | `eco` | ECO on the routed layout, round 1: setup sizing, hold, slew sizing, antennas, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own; `scripts/checks/views.py` then checks them against `constraints/` and the corners |
-| `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks |
+| `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, antenna ratios in the GDS |
+| `check-antenna-cases` | the antenna check on three small layouts, two of which must fail (in CI) |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |
 

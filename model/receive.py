@@ -10,8 +10,8 @@ from model.frames import (
 )
 
 # Thresholds
-DS3_F_RUN = 10
-DS3_M_WAIT = 10
+DS3_RUN_LIMIT = 3
+DS3_F_PICK, DS3_F_VERIFIED = 6, 10
 DS3_LOF_F_ERRORS, DS3_LOF_F_WINDOW = 3, 16
 DS3_LOF_M_FRAMES, DS3_LOF_M_WINDOW = 3, 4
 DS3_AIS_DIFFERENCES = 7
@@ -30,6 +30,11 @@ CNT_B3, CNT_PARITY, CNT_REI, CNT_J1_MOVE = 18, 21, 24, 27
 CNT_DS2_F = 39
 
 FEAC_FLAG = 0xFF
+
+# A DS3 residue keeps {run, phase} as the chip does, with run 0 to 3 for 2, 3, 4 and 5 or more consistent F bits.
+# The all-zero state after reset already counts two and expects F1, so a residue can be picked on its fourth bit.
+# After a miss the phase follows from the residue's previous bit and the new one.
+DS3_F_RESTART = {(1, 0): 2, (0, 0): 3, (0, 1): 0, (1, 1): 1}
 
 
 class Sts1Demapper:
@@ -95,15 +100,14 @@ class Ds3Framer:
     def __init__(self, receiver, index):
         self.rx = receiver
         self.index = index
-        self.last1 = [0] * DS3_F_SPACING
-        self.last2 = [0] * DS3_F_SPACING
+        self.phase = [0] * DS3_F_SPACING
         self.run = [0] * DS3_F_SPACING
         self.residue = 0
         self.in_frame = False
         self.candidate = None
         self.sub_pos = 0
+        self.f_count = 0
         self.m_history = []
-        self.m_wait = 0
         self.pos = 0
         self.full = False
         self.ds2 = [[] for _ in range(7)]
@@ -133,29 +137,28 @@ class Ds3Framer:
         self.p_bits = [0, 0]
 
     def feed(self, bits, cycle):
-        last1, last2, run_of = self.last1, self.last2, self.run
+        phase_of, run_of = self.phase, self.run
         kind_of, arg_of, ais_of = DS3_KIND, DS3_ARG, DS3_AIS_BITS
         for b in bits:
 
             # Hunt, kept current in frame too
             r = self.residue
+            phase = phase_of[r]
             run = run_of[r]
-            if run >= 2:
-                run = run + 1 if b != last2[r] else 2
-                if run > 15:
-                    run = 15
+            matched = b == DS3_F_VALUES[phase]
+            if matched:
+                run_of[r] = min(run + 1, DS3_RUN_LIMIT)
+                phase_of[r] = (phase + 1) % 4
             else:
-                run += 1
-            run_of[r] = run
-            last2[r] = last1[r]
-            last1[r] = b
+                run_of[r] = 0
+                phase_of[r] = DS3_F_RESTART[(DS3_F_VALUES[phase - 1], b)]
             self.residue = r + 1 if r < DS3_F_SPACING - 1 else 0
 
             if not self.in_frame:
                 if self.candidate is not None:
                     self._verify(b, cycle)
-                elif run >= DS3_F_RUN:
-                    self._pick(last2[r], b)
+                elif matched and run == DS3_RUN_LIMIT:
+                    self._pick(phase)
                 continue
 
             pos = self.pos + 1
@@ -190,21 +193,21 @@ class Ds3Framer:
             if pos == DS3_MFRAME - 1 and self.in_frame:
                 self._end_mframe(cycle)
 
-    def _pick(self, previous, b):
+    def _pick(self, phase):
         self.candidate = self.residue
-        self.sub_pos = 85 + 170 * {(1, 1): 0, (1, 0): 1, (0, 0): 2, (0, 1): 3}[(previous, b)]
+        self.sub_pos = 85 + 170 * phase
+        self.f_count = DS3_F_PICK
         self.m_history = []
-        self.m_wait = 0
 
     def _verify(self, b, cycle):
+        """Four more F bits of the candidate, then the M search. M bits are collected from the pick on."""
         sp = self.sub_pos + 1
         if sp == DS3_SUBFRAME:
             sp = 0
         self.sub_pos = sp
         if sp == 0:
             self.m_history.append(b)
-            self.m_wait += 1
-            if tuple(self.m_history[-3:]) == DS3_M_VALUES:
+            if self.f_count >= DS3_F_VERIFIED and tuple(self.m_history[-3:]) == DS3_M_VALUES:
                 self.in_frame = True
                 self.candidate = None
                 self.pos = 6 * DS3_SUBFRAME
@@ -214,10 +217,11 @@ class Ds3Framer:
                 self.prev_parity = None
                 self._clear_mframe()
                 self.rx.alarm("ds3_lof", self.index, 0, cycle)
-            elif self.m_wait >= DS3_M_WAIT:
+        elif sp % DS3_F_SPACING == 85:
+            if b != DS3_F_VALUES[sp // DS3_F_SPACING]:
                 self.candidate = None
-        elif sp % DS3_F_SPACING == 85 and b != DS3_F_VALUES[sp // DS3_F_SPACING]:
-            self.candidate = None
+            else:
+                self.f_count += 1
 
     def _f_bit(self, error, cycle):
         if error:

@@ -265,6 +265,47 @@ class ErrorDetection(unittest.TestCase):
         self.assertEqual(receiver.counters, [0] * 64)
 
 
+class Ds3Hunt(unittest.TestCase):
+
+    @staticmethod
+    def zero_payload(mframes):
+        frame = [0] * DS3_MFRAME
+        for p in DS3_F_POSITIONS:
+            frame[p] = frames.DS3_ARG[p]
+        for p, value in zip(DS3_M_POSITIONS, frames.DS3_M_VALUES):
+            frame[p] = value
+        for p in frames.DS3_X_POSITIONS + frames.DS3_C_POSITIONS:
+            frame[p] = 1
+        return frame * mframes
+
+    def test_pick_on_fourth_bit_after_reset(self):
+        # The all-zero residue state counts as two consistent F bits, so F1 to F4 make the sixth
+        stream = self.zero_payload(1)
+        framer = Receiver().ds3[0]
+        framer.feed(stream[:DS3_F_POSITIONS[3]], 0)
+        self.assertIsNone(framer.candidate)
+        framer.feed([stream[DS3_F_POSITIONS[3]]], 0)
+        self.assertIsNotNone(framer.candidate)
+
+    def frame_found(self, decoy_miss):
+        """Bit at which LOF falls, with zero payload and a decoy F pattern one bit ahead of the true F bits."""
+        stream = self.zero_payload(3)
+        for k in range(decoy_miss + 1):
+            value = frames.DS3_F_VALUES[k % 4]
+            stream[84 + 170 * k] = value if k < decoy_miss else 1 - value
+        receiver = Receiver()
+        for i, b in enumerate(stream):
+            receiver.ds3[0].feed([b], i)
+        return [cycle for cycle, name, _, value in receiver.transitions if name == "ds3_lof" and value == 0]
+
+    def test_decoy_holds_the_true_residue(self):
+        # The decoy is picked on its fourth bit from reset and holds the framer until it misses. A miss at F bit 15
+        # lets the true residue be picked before M1 of M-frame 0. A miss one F bit later leaves it only M2 and M3
+        # there, so it finds M3 of M-frame 1.
+        self.assertEqual(self.frame_found(15), [DS3_M_POSITIONS[2]])
+        self.assertEqual(self.frame_found(16), [DS3_MFRAME + DS3_M_POSITIONS[2]])
+
+
 class Vectors(unittest.TestCase):
 
     def test_generation_is_repeatable(self):

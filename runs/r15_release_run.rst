@@ -205,6 +205,51 @@ seven markers, and a gate with 10 um passes. The kit's own deck passes the secon
 
 It took 24 minutes on r15's GDS and is now one of the own checks of ``make signoff``.
 
+r15d: the bench after r15c
+--------------------------
+
+Three bench changes came after r15b, none of them in the RTL:
+
+* The resets run used to read the transmit discard counters (60 to 62) 60 to 190 us after its shortest
+  ``tb_rst_n`` and expect all three nonzero. After ``tb_rst_n`` the add side drops every byte ahead of a mapper's
+  next SPE start, so a mapper is held, and counts, only from that start, up to one SPE after the reset, until the J1
+  slot that takes it. From random starts (Verilator random initial state, every reset given an edge) 5 of 40 seeds
+  read counter 60 as 0, and the counter was right. The pulse now ends at least 10 us ahead of the first add J1 slot
+  of every STS-1 in an add frame, and the counters are read 131 us after the reset. The 40 seeds then pass.
+* The echoes run ends with a test-mode check: it pauses the drop bus on a byte whose bit 0 is 1, shifts zeros
+  through the chains with ``scan_en`` at 1 at 25 MHz for 1,900 cycles, and requires 0x00 on ``ds1_drop_data``, which
+  holds on the RTL (scan outputs tied low) and on the netlists (chain ends after the flush). A test output
+  multiplexer stuck on the functional side shows the held byte.
+* The reference model's DS3 hunt now follows the specification (pick on the sixth consistent F bit, M bits collected
+  from the pick). It had found DS3 1 one M-frame earlier than the chip in the vector streams, so some read masks of
+  the regenerated cases moved; no expected value changed.
+
+Run on this bench (``signoff run --only lock,design,bench,coverage,mutants -j 4`` at a load average of about 6,
+and ``signoff run --only lock,gatesim -j 4`` on r15's netlists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r15b
+     - r15d
+   * - bench
+     - 6 of 6 runs, 38.6 s
+     - 6 of 6 runs, 35.8 s
+   * - coverage
+     - 97.5% of lines, 95.3% of branches
+     - 97.5% of lines, 95.4% of branches
+   * - mutants
+     - 90.0% (27 of 30), 80.0% (16 of 20)
+     - 90.0% (27 of 30), 75.0% (15 of 20)
+   * - gatesim
+     - 12 of 12
+     - 12 of 12 (1,585 s)
+
+The test-mode check catches mutant 30. Mutants 20 and 107, both in the slot counter, were caught in r15b only by
+the old discard read, whose result depended on the phase of the reset pulse, and now survive. ``tb/README.rst``
+gives the reason for each of the eight survivors.
+
 What is left
 ------------
 
@@ -212,4 +257,5 @@ What is left
 * Thin timing margins, both passing: setup +0.024 ns at func slow and hold +0.031 ns.
 * Tree buffer inputs reach 0.742 ns at the slow corner; no limit holds them.
 * Round 2 of the ECO still reads its new nets without parasitics; round 3 mends hold only.
-* Seven surviving mutants (``tb/README.rst``); the bench set is at 38.6 s of its 40 s.
+* Eight surviving mutants (``tb/README.rst``); the bench set took 35.8 s of its 40 s in r15d, and over 40 s at a
+  higher load.

@@ -238,3 +238,13 @@ something are beside this file.
      -
      -
      - r15c, in r15
+   * - bench with the resets read moved, the test-mode check and the model's DS3 hunt, on r15's netlists
+     - S3 staging, BIST kept
+     - bench, coverage, mutants, gatesim (mutants 90.0% and 75.0%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15d, in r15

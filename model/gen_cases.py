@@ -1,6 +1,7 @@
 """Writes the drop bus stimulus and the expected register reads of every case into tests/cases."""
 
 import argparse
+import copy
 import sys
 from pathlib import Path
 
@@ -10,8 +11,8 @@ if __package__ in (None, ""):
 
 from model.bus import FRAME_CYCLES, ROW_CYCLES, DropBus
 from model.frames import (
-    DS2_KIND, DS2_MFRAME, DS3_CP_POSITIONS, DS3_DS2_POSITIONS, DS3_F_POSITIONS, DS3_M_POSITIONS,
-    DS3_P_POSITIONS, DS3_PAYLOAD_POSITIONS, F_BIT,
+    DS2_KIND, DS2_MFRAME, DS3_CP_POSITIONS, DS3_DS2_POSITIONS, DS3_F_POSITIONS, DS3_F_VALUES,
+    DS3_M_POSITIONS, DS3_P_POSITIONS, DS3_PAYLOAD_POSITIONS, DS3_SUBFRAME, F_BIT,
 )
 from model.prbs import Prbs15Source
 from model.receive import CNT_PARITY, Receiver
@@ -76,6 +77,17 @@ def flip_ds3(case, d, mframe, positions, note):
 
 def flip_ds2(case, n, mframe, positions, note):
     case.injections.append(lambda tx, bus: tx.m12[n].flips.setdefault(mframe, []).extend(positions))
+    case.notes.append(note)
+
+
+def force_ds3(case, d, mframe, values, note):
+    """Line errors wherever M-frame mframe of DS3 d would differ from values ({position: bit})."""
+    def inject(tx, bus):
+        probe = copy.deepcopy(tx.m23[d])
+        for _ in range(mframe + 1):
+            frame = probe.next_mframe()
+        tx.m23[d].flips.setdefault(mframe, []).extend(p for p, v in values.items() if frame[p] != v)
+    case.injections.append(inject)
     case.notes.append(note)
 
 
@@ -185,6 +197,22 @@ def case_ais_clear():
     return case
 
 
+def case_ds3_hunt():
+    case = short_case("ds3_hunt", "DS3 hunt with a decoy that misses next to the true F bit", 7, [2, 4, 6])
+
+    # Decoy one bit ahead of the F bits, and every subframe's last bit at 1 so that it never sees 010
+    values = {DS3_F_POSITIONS[k] - 1: DS3_F_VALUES[k % 4] for k in range(15)}
+    values[DS3_F_POSITIONS[15] - 1] = 1 - DS3_F_VALUES[15 % 4]
+    values.update({DS3_SUBFRAME * s - 1: 1 for s in range(1, 7)})
+    force_ds3(case, 0, 0, values, "DS3 0: in M-frame 0 the bit before each of F bits 0 to 14 repeats it and the "
+              "bit before F bit 15 does not, so a decoy residue is the candidate when it misses on bit 2,634. The "
+              "true residue qualifies on the next bit and must be picked there, before M1, so DS3 0 finds M3 of "
+              "M-frame 0.")
+    flip_ds3(case, 0, 2, DS3_CP_POSITIONS, "DS3 0: all three CP bits inverted in M-frame 2, which counts only if "
+             "the frame was found in M-frame 0.")
+    return case
+
+
 def case_feac():
     case = Case("feac", "FEAC codes: valid after 10 codewords, cleared after 10 non-matching", 308,
                 [2] + list(range(20, 308, 20)), slips=True)
@@ -247,7 +275,7 @@ def case_j1():
 
 
 CASES = [case_clean, case_ds3_fbit, case_ds3_lof, case_parity, case_febe, case_rdi, case_ais, case_ais_clear,
-         case_ds2_fbit, case_b3, case_c2, case_j1, case_feac]
+         case_ds2_fbit, case_b3, case_c2, case_j1, case_ds3_hunt, case_feac]
 
 
 # Expected results

@@ -248,3 +248,13 @@ something are beside this file.
      -
      -
      - r15d, in r15
+   * - trial: the DS3 framer fix for the ds3_hunt case, through the whole flow
+     - S3 staging, BIST kept, framer fix
+     - final database; setup missed on tx_m12 s2_ds3 to s3_bits, so the fix stays out of the RTL
+     - -0.250
+     - -2.05
+     - +0.031
+     - 0
+     -
+     - 2.287
+     - r16

@@ -1,0 +1,143 @@
+Run r16: the DS3 framer fix through the flow
+============================================
+
+The reference model, once its hunt followed the specification, showed one place where the frozen framer does not.
+``rx_ds3_framer`` acts on a pick only in a visit that starts in the hunt. When the candidate misses its F bit, or
+the frame is lost, on the first of a visit's two bits, a residue that qualifies on the second bit is taken only at
+its next F bit, 170 bits later. The new vector case ds3_hunt shows it: a decoy residue of DS3 0 misses on bit 2,634
+and the true F residue qualifies on bit 2,635. The model picks it there and counts the CP-bit error sent in M-frame
+2. The framer picks a false residue at bit 2,651, finds the frame one M-frame later, and counter 9 reads 0 where 1
+is expected.
+
+The fix marks the residues of a visit that come after its overhead bit and applies the pick whenever the next mode
+is the hunt. In RTL simulation ds3_hunt passes with it, as do the other vector cases, workload, echoes, spi and
+resets. r16 is ``make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS=--record`` from an empty build folder in a
+clone that holds the fix on top of the RTL of r15, started at 18:27. It reached the final database at 20:01 and
+missed setup, so the fix is not in the RTL and r15 stays the release layout.
+
+.. list-table:: Flow timing, func slow setup WNS and TNS and the worst hold, in ns
+   :header-rows: 1
+
+   * - stage
+     - r15
+     - r16
+   * - synthesis
+     - 51,796 cells, 11,351 flip-flops
+     - 51,887 cells, 11,355 flip-flops
+   * - clock tree
+     - -1.405, -193.0
+     - -1.002, -217.4
+   * - repair after the tree
+     - -0.429, -29.0, hold -0.053
+     - -0.448, -26.2, hold -0.009
+   * - global route
+     - -0.677, -33.7
+     - -0.730, -200.2
+   * - routed
+     - -0.528, -37.6
+     - -0.680, -167.9
+   * - ECO round 1
+     - -0.106, -0.6
+     - -0.442, -17.1
+   * - ECO round 2
+     - +0.024, 0
+     - -0.249, -2.0
+   * - final
+     - +0.024, 0, hold +0.031
+     - -0.250, -2.05, hold +0.031
+
+Every endpoint that still misses starts at ``u_tx_m12/s2_ds3[1]`` and ends on ``s3_bits`` of ``tx_m12``, the path
+that r15 closed only with round 2's clock delay cells:
+
+.. code-block:: text
+
+   -0.250 u_core/u_tx_m12/s2_ds3[1]$_DFF_PN0_ -> u_core/u_tx_m12/s3_bits[2]$_DFF_PN0_
+   -0.154 u_core/u_tx_m12/s2_ds3[1]$_DFF_PN0_ -> u_core/u_tx_m12/s3_bits[39]$_DFF_PN0_
+   -0.154 u_core/u_tx_m12/s2_ds3[1]$_DFF_PN0_ -> u_core/u_tx_m12/s3_bits[3]$_DFF_PN0_
+
+No framer path is among them. The 91 extra cells moved the placement, and the transmit DS2 stage came out 0.25 ns
+slower, which round 2's delay cells (64 edits, up to 0.2 ns each) could not recover. The final electrical report
+also shows fanout over 8 on three ``rx_m12`` buffers, which r15 did not have. r15's +0.024 ns was therefore a
+margin that a small change elsewhere in the netlist removes. The next step is the ``s2_ds3`` register of
+``tx_m12``, which selects the transmit store word (``refill_word = store_word[s2_ds3]``, 32 bits wide) that every
+``s3_bits`` lane is refilled from. Copies of it, each driving part of that multiplexer, would cut the select's
+fanout for any placement, and the framer fix can then go in with them.
+
+The change that was tried, against the RTL of r15:
+
+.. code-block:: diff
+
+   diff --git a/rtl/rx_ds3_framer.sv b/rtl/rx_ds3_framer.sv
+   --- a/rtl/rx_ds3_framer.sv
+   +++ b/rtl/rx_ds3_framer.sv
+   @@ -118,6 +118,7 @@ module rx_ds3_framer
+        logic [DS2_PER_DS3-1:0][WORD_RESIDUES-1:0] push_select;
+        logic [DS2_PER_DS3-1:0] push_any;
+        logic [WORD_RESIDUES-1:0][2:0] pick_offset;
+   +    logic [WORD_RESIDUES-1:0] pick_allowed;
+        logic [2:0] taken;
+        logic [7:0] next_residue;
+        logic [2:0] next_subframe;
+   @@ -336,6 +337,17 @@ module rx_ds3_framer
+        end
+    
+        visit_next.overhead_hot = plan1.overhead & enable;
+   +
+   +    // Out of the hunt, only residues after the overhead bit may be picked, in case that bit ends the frame or the
+   +    // candidate
+   +    for (int i = 0; i < WORD_RESIDUES; i++) begin
+   +      visit_next.pick_allowed[i] = (state1.mode == HUNT);
+   +      for (int k = 0; k < WORD_RESIDUES; k++) begin
+   +        if (int'(first) + k < i && visit_next.overhead_hot[k]) begin
+   +          visit_next.pick_allowed[i] = 1'b1;
+   +        end
+   +      end
+   +    end
+        visit_next.info_mask = ~plan1.overhead & enable;
+    
+        // Bits ahead of a taken X1 close the old M-frame
+   @@ -444,7 +456,8 @@ module rx_ds3_framer
+          if (visit2.hunt_enable[i]) begin
+            hunt_next_word[4 * i +: 4] = hunt_step(old_state, visit2.hunt_bits[i]);
+          end
+   -      pick_ok[i] = visit2.hunt_enable[i] && (old_state[3:2] == 2'd3) && (visit2.hunt_bits[i] == expect_bit);
+   +      pick_ok[i] = visit2.hunt_enable[i] && visit2.pick_allowed[i] && (old_state[3:2] == 2'd3)
+   +                   && (visit2.hunt_bits[i] == expect_bit);
+        end
+    
+        // A residue becomes the candidate on its sixth F bit in a row, lowest residue first
+   @@ -500,15 +513,7 @@ module rx_ds3_framer
+    
+        case (state2.mode)
+          HUNT: begin
+   -        if (picked) begin
+   -          state_next.mode = VERIFY;
+   -          state_next.f_count = 4'(F_AT_PICK);
+   -          state_next.m_shift = 2'b11;
+   -          state_next.subframe = 3'd0;
+   -          state_next.block = {pick_phase, 1'b1};
+   -          state_next.offset = 7'(pick_offset);
+   -          state_next.offset_mod7 = pick_offset;
+   -        end
+   +        // Pick below the case
+          end
+    
+          VERIFY, SEARCH: begin
+   @@ -607,6 +612,17 @@ module rx_ds3_framer
+            end
+          end
+        endcase
+   +
+   +    // A miss or a loss of frame returns to the hunt within the visit, so a residue after it can be picked at once
+   +    if (state_next.mode == HUNT && picked) begin
+   +      state_next.mode = VERIFY;
+   +      state_next.f_count = 4'(F_AT_PICK);
+   +      state_next.m_shift = 2'b11;
+   +      state_next.subframe = 3'd0;
+   +      state_next.block = {pick_phase, 1'b1};
+   +      state_next.offset = 7'(pick_offset);
+   +      state_next.offset_mod7 = pick_offset;
+   +    end
+      end
+    
+      // Hunt word write-back at the end of stage 2

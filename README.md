@@ -20,21 +20,28 @@ below). Setup (+0.024 ns), hold (+0.031 ns), clock pin slew (124.05 ps against 1
 simulation, antennas, parasitics, electrical limits and IR drop pass, with thin margins on setup and hold. r13 and
 r14 added ECO rounds of clock edits and hold repair on the ECO's own extraction (`runs/r13_release_run.rst`,
 `runs/r14_release_run.rst`). r15 repeated r14's figures exactly from a clean checkout, with the hand-off SDC views
-fixed; after it the bench gained a case that sees DS3 AIS clear (r15b, `runs/r15_release_run.rst`). The runs are in
-`runs/`.
+fixed; after it the bench gained a case that sees DS3 AIS clear (r15b), a test-mode check and a resets run whose
+discard read no longer depends on the reset's phase (r15d), and an own antenna check of the GDS found no marker
+(r15c, all in `runs/r15_release_run.rst`). The runs are in `runs/`.
+
+One known fault of the frozen RTL is open. The DS3 framer picks a new candidate only in a visit that starts in the
+hunt, where the specification's hunt picks on the next bit, so in one case it finds the frame an M-frame late. The
+vector case ds3_hunt shows it and fails on the RTL, outside the sign-off set (`tb/README.rst`). A fix passes it in
+simulation, but the run that took it through the flow, r16, missed setup by 0.25 ns on an unrelated transmit path
+(`runs/r16_framer_trial.rst`), so it is not in the RTL.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r15, r15b |
-| Bench on the RTL | every run passes | 6 of 6 runs (38.6 s together) | r15b |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r15, r15b |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 80.0% (r15: 86.7%, 80.0%); the survivors are listed in `tb/README.rst` | r15b |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.3% branches | r15, r15b |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r15, r15d |
+| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set (35.8 s together); the ds3_hunt case outside it fails | r15d |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r15, r15d |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 75.0% (r15b: 90.0%, 80.0%); the survivors are listed in `tb/README.rst` | r15d |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r15d |
 | Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
 | Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.55% final | r07, r15 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.024 ns (r12: -0.106 ns, 13 endpoints; r09: -1.069 ns, 252 endpoints) | r15 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.024 ns (r16, the framer trial: -0.250 ns; r12: -0.106 ns, 13 endpoints; r09: -1.069 ns, 252 endpoints) | r15 |
 | Hold, every mode and corner | WNS >= 0 | +0.031 ns | r15 |
 | Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r15 |
 | Crossings, equivalence, RTL against netlist, structure | pass | pass | r15 |

@@ -63,6 +63,23 @@ margin that a small change elsewhere in the netlist removes. The next step is th
 ``s3_bits`` lane is refilled from. Copies of it, each driving part of that multiplexer, would cut the select's
 fanout for any placement, and the framer fix can then go in with them.
 
+The sign-off command then ran on r16's layout. The checks that had ended by 20:21 (all but drc, rtl and mutants)
+passed except these:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 121 s
+           fail setup/func/slow_1p08V_125C: -0.24961 ns (at least 0), u_core/u_tx_m12/s2_ds3[1]$_DFF_PN0_/Q to
+           u_core/u_tx_m12/s3_bits[2]$_DFF_PN0_/D; 27 of 24395 endpoints miss, by 2.048 ns in all
+   FAIL  clocks       11 of 13 items passed, 218 s
+           fail slew/func/typ_1p20V_25C: 171.47 ps (at most 150), u_core/u_tx_m12/s3_bits[53]$_DFF_PN0_/CLK; 2 of
+           11357 pins over
+   OPEN  routing      5 of 6 items passed, 727 s
+
+Hold, electrical, antenna, equivalence, crossings, LVS (25 of 25), IR drop, power and the gate-level runs (12 of
+12) passed. The clock pin over 150 ps sits behind one of round 2's delay cells on the same ``s3_bits`` flops, so
+both failures come from that one path.
+
 The change that was tried, against the RTL of r15:
 
 .. code-block:: diff

@@ -254,7 +254,9 @@ What is left
 ------------
 
 * routing top_layer stays a 'tool:' row (tried again in r15c).
-* Thin timing margins, both passing: setup +0.024 ns at func slow and hold +0.031 ns.
+* Thin timing margins, both passing: setup +0.024 ns at func slow and hold +0.031 ns. r16, with 91 more cells in
+  the DS3 framer, missed setup by 0.25 ns on ``tx_m12`` (``runs/r16_framer_trial.rst``).
+* The DS3 framer fault that the ds3_hunt case shows stays in the RTL until a run with its fix closes.
 * Tree buffer inputs reach 0.742 ns at the slow corner; no limit holds them.
 * Round 2 of the ECO still reads its new nets without parasitics; round 3 mends hold only.
 * Eight surviving mutants (``tb/README.rst``); the bench set took 35.8 s of its 40 s in r15d, and over 40 s at a

@@ -80,6 +80,13 @@ Hold, electrical, antenna, equivalence, crossings, LVS (25 of 25), IR drop, powe
 12) passed. The clock pin over 150 ps sits behind one of round 2's delay cells on the same ``s3_bits`` flops, so
 both failures come from that one path.
 
+The mutant check ran on r16's bench, which did not yet have the test-mode check of r15d, and on a draw that differs
+from r15's because the change moved lines of ``rx_ds3_framer``. It failed at 83.3% (25 of 30, limit 85%). Besides
+the survivors listed in ``tb/README.rst``, this draw holds mutant 30, the test-mode select of the first test output
+multiplexer stuck at 0, which the test-mode check of r15d catches, and mutant 15, ``par_q`` of ``sts_drop_if`` not
+reset. The second changes nothing that can be seen: the first clock edge after the reset overwrites ``par_q``, and
+no drop byte is checked before the reset ``c1j1_q`` and ``phase_known_q`` see a C1 pulse.
+
 The change that was tried, against the RTL of r15:
 
 .. code-block:: diff

@@ -58,7 +58,7 @@ fault can add a whole further hunt (1.78 ms in a unit-bench probe, once no frame
 | DRC | clean, fill legal | 0 violations | r15 |
 | LVS | clean | 25 of 25 items pass | r15 |
 
-Every figure in the table meets its target in r15 and r15b. r09 fitted the flow's wire estimates to the extraction,
+Every figure in the table meets its target in r15, r15c and r15d, but the ds3_hunt case fails. r09 fitted the flow's wire estimates to the extraction,
 balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
 (`runs/r09_release_run.rst`). r12 added, at global route, delay ahead of the macros' clocks where their write ports
 missed setup, larger clock buffers where clock pins were slow and buffers after overloaded gates, and in the ECO a

@@ -63,8 +63,8 @@ margin that a small change elsewhere in the netlist removes. The next step is th
 ``s3_bits`` lane is refilled from. Copies of it, each driving part of that multiplexer, would cut the select's
 fanout for any placement, and the framer fix can then go in with them.
 
-The sign-off command then ran on r16's layout. The checks that had ended by 20:21 (all but drc, rtl and mutants)
-passed except these:
+The sign-off command then ran on r16's layout and ended at 21:00 with ``SIGNOFF FAIL lodicule_m13 (not signed off):
+25 passed; failed: mutants, slack, clocks; open: routing``. The failures and the open item:
 
 .. code-block:: text
 
@@ -76,9 +76,9 @@ passed except these:
            11357 pins over
    OPEN  routing      5 of 6 items passed, 727 s
 
-Hold, electrical, antenna, equivalence, crossings, LVS (25 of 25), IR drop, power and the gate-level runs (12 of
-12) passed. The clock pin over 150 ps sits behind one of round 2's delay cells on the same ``s3_bits`` flops, so
-both failures come from that one path.
+Hold, electrical, antenna, equivalence, crossings, RTL checks, DRC (3,445 s), LVS (25 of 25), IR drop, power and the
+gate-level runs (12 of 12) passed. The clock pin over 150 ps sits behind one of round 2's delay cells on the same
+``s3_bits`` flops, so both failures come from that one path.
 
 The mutant check ran on r16's bench, which did not yet have the test-mode check of r15d, and on a draw that differs
 from r15's because the change moved lines of ``rx_ds3_framer``. It failed at 83.3% (25 of 30, limit 85%). Besides

@@ -250,11 +250,12 @@ something are beside this file.
      - r15d, in r15
    * - trial: the DS3 framer fix for the ds3_hunt case, through the whole flow
      - S3 staging, BIST kept, framer fix
-     - final database; setup missed on tx_m12 s2_ds3 to s3_bits, so the fix stays out of the RTL
+     - GDS, whole sign-off run (SIGNOFF FAIL: slack on tx_m12 s2_ds3 to s3_bits, clock pin slew, mutants), so the
+       fix stays out of the RTL
      - -0.250
      - -2.05
      - +0.031
      - 0
-     -
+     - 0
      - 2.287
      - r16

@@ -58,10 +58,14 @@ that r15 closed only with round 2's clock delay cells:
 No framer path is among them. The 91 extra cells moved the placement, and the transmit DS2 stage came out 0.25 ns
 slower, which round 2's delay cells (64 edits, up to 0.2 ns each) could not recover. The final electrical report
 also shows fanout over 8 on three ``rx_m12`` buffers, which r15 did not have. r15's +0.024 ns was therefore a
-margin that a small change elsewhere in the netlist removes. The next step is the ``s2_ds3`` register of
-``tx_m12``, which selects the transmit store word (``refill_word = store_word[s2_ds3]``, 32 bits wide) that every
-``s3_bits`` lane is refilled from. Copies of it, each driving part of that multiplexer, would cut the select's
-fanout for any placement, and the framer fix can then go in with them.
+margin that a small change elsewhere in the netlist removes.
+
+The sign-off command's path shows where the time goes. ``s2_ds3`` selects the transmit store word (``refill_word =
+store_word[s2_ds3]``) that refills the lanes, and three small gates on the path drive long wires: an
+``sg13g2_a22oi_1`` takes 0.97 ns into 120 fF, an ``sg13g2_nand3_1`` 0.92 ns into 72 fF and an ``sg13g2_nand2_2``
+0.80 ns into 125 fF, 2.7 ns of the 6.3 ns from the clock pin to the data pin. The repair left them at those sizes.
+Buffering those nets, or building the word multiplexer near the transmit stores, is the next step, and the framer
+fix can then go in with it.
 
 The sign-off command then ran on r16's layout and ended at 21:00 with ``SIGNOFF FAIL lodicule_m13 (not signed off):
 25 passed; failed: mutants, slack, clocks; open: routing``. The failures and the open item:

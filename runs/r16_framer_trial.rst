@@ -63,9 +63,11 @@ margin that a small change elsewhere in the netlist removes.
 The sign-off command's path shows where the time goes. ``s2_ds3`` selects the transmit store word (``refill_word =
 store_word[s2_ds3]``) that refills the lanes, and three small gates on the path drive long wires: an
 ``sg13g2_a22oi_1`` takes 0.97 ns into 120 fF, an ``sg13g2_nand3_1`` 0.92 ns into 72 fF and an ``sg13g2_nand2_2``
-0.80 ns into 125 fF, 2.7 ns of the 6.3 ns from the clock pin to the data pin. The repair left them at those sizes.
-Buffering those nets, or building the word multiplexer near the transmit stores, is the next step, and the framer
-fix can then go in with it.
+0.80 ns into 125 fF, 2.7 ns of the 6.3 ns from the clock pin to the data pin. The library has no larger a22oi or
+nand3 and no nand2 above size 2, and the ECO repairs setup by sizing and pin swaps only (``flow/eco.tcl`` gives the
+reason), so it could not speed these gates up. The next step is a buffer after each such driver on a long net,
+placed in the ECO round on extracted wires as round 2 places its sink buffers, or the word multiplexer built near
+the transmit stores in the RTL. The framer fix can then go in with it.
 
 The sign-off command then ran on r16's layout and ended at 21:00 with ``SIGNOFF FAIL lodicule_m13 (not signed off):
 25 passed; failed: mutants, slack, clocks; open: routing``. The failures and the open item:

@@ -118,6 +118,7 @@ module rx_ds3_framer
     logic [DS2_PER_DS3-1:0][WORD_RESIDUES-1:0] push_select;
     logic [DS2_PER_DS3-1:0] push_any;
     logic [WORD_RESIDUES-1:0][2:0] pick_offset;
+    logic [WORD_RESIDUES-1:0] pick_allowed;
     logic [2:0] taken;
     logic [7:0] next_residue;
     logic [2:0] next_subframe;
@@ -336,6 +337,17 @@ module rx_ds3_framer
     end
 
     visit_next.overhead_hot = plan1.overhead & enable;
+
+    // Out of the hunt, only residues after the overhead bit may be picked, in case that bit ends the frame or the
+    // candidate
+    for (int i = 0; i < WORD_RESIDUES; i++) begin
+      visit_next.pick_allowed[i] = (state1.mode == HUNT);
+      for (int k = 0; k < WORD_RESIDUES; k++) begin
+        if (int'(first) + k < i && visit_next.overhead_hot[k]) begin
+          visit_next.pick_allowed[i] = 1'b1;
+        end
+      end
+    end
     visit_next.info_mask = ~plan1.overhead & enable;
 
     // Bits ahead of a taken X1 close the old M-frame
@@ -444,7 +456,8 @@ module rx_ds3_framer
       if (visit2.hunt_enable[i]) begin
         hunt_next_word[4 * i +: 4] = hunt_step(old_state, visit2.hunt_bits[i]);
       end
-      pick_ok[i] = visit2.hunt_enable[i] && (old_state[3:2] == 2'd3) && (visit2.hunt_bits[i] == expect_bit);
+      pick_ok[i] = visit2.hunt_enable[i] && visit2.pick_allowed[i] && (old_state[3:2] == 2'd3)
+                   && (visit2.hunt_bits[i] == expect_bit);
     end
 
     // A residue becomes the candidate on its sixth F bit in a row, lowest residue first
@@ -500,15 +513,7 @@ module rx_ds3_framer
 
     case (state2.mode)
       HUNT: begin
-        if (picked) begin
-          state_next.mode = VERIFY;
-          state_next.f_count = 4'(F_AT_PICK);
-          state_next.m_shift = 2'b11;
-          state_next.subframe = 3'd0;
-          state_next.block = {pick_phase, 1'b1};
-          state_next.offset = 7'(pick_offset);
-          state_next.offset_mod7 = pick_offset;
-        end
+        // Pick below the case
       end
 
       VERIFY, SEARCH: begin
@@ -607,6 +612,17 @@ module rx_ds3_framer
         end
       end
     endcase
+
+    // A miss or a loss of frame returns to the hunt within the visit, so a residue after it can be picked at once
+    if (state_next.mode == HUNT && picked) begin
+      state_next.mode = VERIFY;
+      state_next.f_count = 4'(F_AT_PICK);
+      state_next.m_shift = 2'b11;
+      state_next.subframe = 3'd0;
+      state_next.block = {pick_phase, 1'b1};
+      state_next.offset = 7'(pick_offset);
+      state_next.offset_mod7 = pick_offset;
+    end
   end
 
   // Hunt word write-back at the end of stage 2

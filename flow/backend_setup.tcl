@@ -26,6 +26,22 @@ set estimate_wire_capacitance 1.65e-4
 # Longest net that repair_design leaves unbuffered, in um: r08 routed single gates into 1 to 1.6 mm of wire
 set repair_max_wire 700
 
+# Flow-only targets for repair_design, tighter than the kit's limits. On r15's routed layout 637 nets had over
+# 0.6 ns of slew at the slow corner, and the worst paths of r15 and r16 ran through small gates into 70 to 250 fF
+# at 0.9 to 3.1 ns (r16 lost 2.7 ns of a 6.3 ns path so), which the ECO cannot mend by sizing. Fanout stops at 6,
+# so that the diodes of antenna repair leave nets within the kit's limit of 8.
+set repair_slew_target 0.6
+set repair_fanout_target 6
+
+proc set_repair_targets {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $::repair_slew_target [current_design]
+        set_max_fanout $::repair_fanout_target [current_design]
+    }
+    set_mode func
+}
+
 # Timing repair. Global routing's estimate read 1.4 ns better than the extracted layout, so repair there aims
 # above zero and the ECO repairs the rest on the extracted parasitics.
 set setup_margin 0.05

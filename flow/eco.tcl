@@ -5,6 +5,7 @@
 # ECO_ROUND=3: hold repair on the extraction of round 2's result, whose guard reads new nets without parasitics.
 source flow/backend_setup.tcl
 set_thread_count $threads
+source flow/groute_edits.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$eco_round ni {1 2 3}} { error "ECO: no round $eco_round" }
 set round_suffix [expr {$eco_round == 1 ? "" : $eco_round}]
@@ -91,6 +92,14 @@ global_route -start_incremental
 if {$eco_round == 1} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
         -skip_buffer_removal -skip_gate_cloning
+
+    # Buffers beside overloaded gates on paths that still miss after sizing, as at global route, now read on the
+    # extracted wires. r16 ended at -0.25 ns behind an a22oi_1, a nand3_1 and a nand2_2 into 72 to 125 fF, which
+    # have no larger size. Unlike repair_timing's buffering, which stopped on r09's routed layout with GRT-0703, a
+    # buffer put in by insert_buffer is only placed here, and its nets are routed below with the other changes.
+    set edit_stage_slack 0.0
+    set stage_buffers [edit_buffer_stages eco_stage]
+    write_edit_log $report_dir/eco_edits.txt
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
     # Pins over their slew limit on the extracted layout: the net's driver takes larger sizes of its own function until
@@ -211,14 +220,57 @@ global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 detailed_route -output_drc $report_dir/eco${round_suffix}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
-# Antennas on the new wires: diodes where the ratio is broken, then the router again
+# Antennas on the new wires: diodes where the ratio is broken, then the router again. Where the diodes take a net
+# over the fanout limit, a buffer takes its farthest gates, and its nets are routed in the same way.
+proc route_changes {} {
+    detailed_route -output_drc $::report_dir/eco${::round_suffix}_drc.rpt -droute_end_iter $::droute_iterations -verbose 1
+}
+proc split_fanout {} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    global_route -start_incremental
+    set splits [edit_split_fanout eco${::round_suffix}_fanout]
+    if {$splits == 0} {
+        global_route -end_incremental -allow_congestion
+        return 0
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    route_changes
+    return $splits
+}
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    detailed_route -output_drc $report_dir/eco${round_suffix}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+set fanout_buffers 0
+while {$rounds < 3} {
+    set antennas [check_antennas]
+    if {$antennas} {
+        repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+        route_changes
+    }
+    set splits [split_fanout]
+    incr fanout_buffers $splits
+    if {!$antennas && !$splits} break
     incr rounds
 }
 check_antennas -report_file $report_dir/eco${round_suffix}_antennas.txt
+set fanout_over [edit_fanout_over]
+write_edit_log $report_dir/eco${round_suffix}_edits.txt
 
 # Plain fill only: decap cells as fill break M1.b next to routed wires
 filler_placement $fill_cells
@@ -240,6 +292,8 @@ puts $file "fixes_listed $fixes"
 puts $file "cells_changed $changed_insts"
 puts $file "nets_rerouted $rerouted"
 puts $file "antenna_rounds $rounds"
+puts $file "fanout_buffers $fanout_buffers"
+puts $file "nets_over_fanout_limit $fanout_over"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
 close $file

@@ -59,6 +59,7 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 # Repair with global route parasitics, then put moved cells back on the routes
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
+set_repair_targets
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire
 global_route -start_incremental
 detailed_placement
@@ -107,8 +108,14 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
     }
 }
 
-# Antennas
+# Antennas, then a buffer where the diodes take a net over the fanout limit
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+global_route -start_incremental
+set splits [edit_split_fanout groute_fanout]
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+write_edit_log
+puts "groute fanout buffers $splits, nets over the fanout limit [edit_fanout_over]"
 check_placement -verbose
 check_antennas -report_file $report_dir/groute_antennas.txt
 

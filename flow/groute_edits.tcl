@@ -267,7 +267,7 @@ proc edit_overloaded_stages {} {
     return $found
 }
 
-proc edit_buffer_stages {} {
+proc edit_buffer_stages {{prefix groute_stage}} {
     set block [ord::get_db_block]
     set added 0
     dict for {pin_name info} [edit_overloaded_stages] {
@@ -279,7 +279,7 @@ proc edit_buffer_stages {} {
         set iterm [$db_inst findITerm [lindex [split $pin_name /] end]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "groute edit: no connected terminal for $pin_name" }
         if {[[$iterm getNet] getSigType] eq "CLOCK"} { error "groute edit: $pin_name drives a clock net" }
-        set buffer groute_stage_[incr added]
+        set buffer ${prefix}_[incr added]
         set new_inst [edit_made [insert_buffer -buffer_cell $::edit_stage_buffer -net $net \
             -location [edit_centre $db_inst] -buffer_name $buffer -net_name ${buffer}_net] $buffer]
         edit_log [format "stage %s (%s): %.3f ns at %.3f ns slew on a path of %.3f ns slack; %s %s after it" \
@@ -288,8 +288,85 @@ proc edit_buffer_stages {} {
     return $added
 }
 
-proc write_edit_log {} {
-    set file [open $::report_dir/groute_edits.txt w]
+# Fanout over the kit's limit of 8. Antenna repair puts a diode beside each gate input where a long net breaks the
+# rule, and r15's final layout had 21 nets over the limit, among them one buffer with 8 gates and 7 diodes. The
+# gates farthest from the driver move to a buffer placed among them, and the diodes stay on the long net. Clock
+# nets belong to the tree and are left alone.
+set edit_fanout_limit 8
+set edit_fanout_buffer sg13g2_buf_4
+
+proc edit_split_fanout {prefix} {
+    set block [ord::get_db_block]
+    set dbu [edit_dbu]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        set driver ""
+        set gates {}
+        set loads 0
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[string match *CLK [[$iterm getMTerm] getName]]} { set clock 1 }
+            if {[[[$iterm getInst] getMaster] getName] ne $::antenna_cell} { lappend gates $iterm }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+        }
+        if {$loads <= $::edit_fanout_limit || $driver eq "" || $clock} continue
+
+        set moved [expr {$loads - $::edit_fanout_limit + 1}]
+        if {$moved > [llength $gates]} {
+            edit_log [format "fanout %s: %d loads, only %d gates to move" [$net getName] $loads [llength $gates]]
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distances {}
+        foreach gate $gates {
+            lassign [[$gate getInst] getLocation] x y
+            lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $gate]
+        }
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item [lrange [lsort -integer -decreasing -index 0 $distances] 0 [expr {$moved - 1}]] {
+            set gate [lindex $item 1]
+            lappend pins "[[$gate getInst] getName]/[[$gate getMTerm] getName]"
+            lassign [edit_centre [$gate getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set location [list [expr {$sum_x / $moved}] [expr {$sum_y / $moved}]]
+        set buffer ${prefix}_[incr added]
+        set new_inst [edit_made [insert_buffer -buffer_cell [lindex [get_lib_cells $::edit_fanout_buffer] 0] \
+            -load_pins [get_pins $pins] -location $location -buffer_name $buffer -net_name ${buffer}_net] $buffer]
+        edit_log [format "fanout %s: %d loads; %d gates to %s %s" [$net getName] $loads $moved \
+            $::edit_fanout_buffer [$new_inst getName]]
+    }
+    return $added
+}
+
+# Signal nets over the fanout limit, diodes counted
+proc edit_fanout_over {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+        if {$loads > $::edit_fanout_limit} { incr count }
+    }
+    return $count
+}
+
+proc write_edit_log {{path ""}} {
+    if {$path eq ""} { set path $::report_dir/groute_edits.txt }
+    set file [open $path w]
     foreach line $::edit_log { puts $file $line }
     close $file
 }

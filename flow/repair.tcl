@@ -22,6 +22,7 @@ proc cell_tally {} {
 
 # Slew, capacitance and fanout first, then setup, then hold. Both modes hold scan_en and test_mode by case
 # analysis, and the resizer leaves a constant net alone, so the two are released for repair_design to buffer them.
+set_repair_targets
 set held [get_ports {scan_en test_mode}]
 foreach mode {func shift} {
     set_mode $mode

@@ -31,14 +31,45 @@ module rx_drop
 
   assign scan_read = rd_ptr[scan_trib];
   assign scan_fill = wr_ptr[scan_trib] - scan_read;
-  assign issue = !busy && scan_fill >= 5'd16;
+
+  // Candidate
+  // The fill of the scanned tributary is judged a cycle later from registers, because the 84-way select, the
+  // compare and the pointer enables did not fit in one cycle (r15 routed at -0.53 ns into rd_ptr). The scan stops
+  // on an issue, and the candidate behind it is dropped while the byte is in flight and read again after it, so no
+  // tributary is skipped and no stale pointer is used.
+  logic cand_valid;
+  logic cand_full;
+  logic [6:0] cand_trib;
+  logic [1:0] cand_ds3;
+  logic [4:0] cand_region;
+  logic [STORE_PTR_W-1:0] cand_read;
+
+  assign issue = !busy && cand_valid && cand_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+      cand_full <= 1'b0;
+      cand_trib <= '0;
+      cand_ds3 <= '0;
+      cand_region <= '0;
+      cand_read <= '0;
+    end else begin
+      cand_valid <= !busy && !issue;
+      cand_full <= scan_fill >= 5'd16;
+      cand_trib <= scan_trib;
+      cand_ds3 <= scan_ds3;
+      cand_region <= scan_region;
+      cand_read <= scan_read;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_trib <= '0;
       scan_ds3 <= '0;
       scan_region <= '0;
-    end else if (!busy) begin
+    end else if (!busy && !issue) begin
       if (scan_trib == 7'(NUM_TRIB - 1)) begin
         scan_trib <= '0;
         scan_ds3 <= '0;
@@ -58,8 +89,8 @@ module rx_drop
   // Port B read
   always_comb begin
     for (int d = 0; d < NUM_DS3; d++) begin
-      store_rd_en[d] = issue && scan_ds3 == 2'(d);
-      store_rd_addr[d] = {scan_region, scan_read[4:2]};
+      store_rd_en[d] = issue && cand_ds3 == 2'(d);
+      store_rd_addr[d] = {cand_region, cand_read[4:2]};
     end
   end
 
@@ -67,7 +98,7 @@ module rx_drop
     if (!rst_n) begin
       rd_ptr <= '0;
     end else if (issue) begin
-      rd_ptr[scan_trib] <= scan_read + 5'd1;
+      rd_ptr[cand_trib] <= cand_read + 5'd1;
     end
   end
 
@@ -102,9 +133,9 @@ module rx_drop
       out_data <= '0;
     end else begin
       read_valid <= issue;
-      read_trib <= scan_trib;
-      read_ds3 <= scan_ds3;
-      read_lane <= scan_read[1:0];
+      read_trib <= cand_trib;
+      read_ds3 <= cand_ds3;
+      read_lane <= cand_read[1:0];
       store_word <= store_rd_data;
       capture_valid <= read_valid;
       capture_trib <= read_trib;

@@ -195,8 +195,21 @@ module tx_m12
   end
 
   // Read words straight from the macro pins
+  // A store that the visit does not read is captured as zero, so the refill word is the OR of the three and no
+  // select has to reach all 96 bits. r16 lost 0.25 ns where one s2_ds3 register and small gates spanned the stores.
+  logic [NUM_DS3-1:0] s1_store_read;
   logic [14:0] ctx_word;
   logic [NUM_DS3-1:0][31:0] store_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_store_read <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DS3; d++) begin
+        s1_store_read[d] <= slot_ds3_q == 2'(d);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,7 +217,9 @@ module tx_m12
       store_word <= '0;
     end else begin
       ctx_word <= ctx_rd_data[14:0];
-      store_word <= store_rd_data;
+      for (int d = 0; d < NUM_DS3; d++) begin
+        store_word[d] <= store_rd_data[d] & {32{s1_store_read[d]}};
+      end
     end
   end
 
@@ -289,7 +304,12 @@ module tx_m12
   logic [7:0] refill_byte;
   logic [7:0] refill_stream;
 
-  assign refill_word = store_word[s2_ds3];
+  always_comb begin
+    refill_word = '0;
+    for (int d = 0; d < NUM_DS3; d++) begin
+      refill_word = refill_word | store_word[d];
+    end
+  end
   assign refill_byte = refill_word[8 * s2_read[s2_refill_lane][1:0] +: 8];
 
   always_comb begin

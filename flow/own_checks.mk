@@ -13,7 +13,8 @@ CHECK_OPENROAD := timeout 3600 openroad -no_init -no_splash -exit -threads 1
 CHECK_GDS ?= $(CHECK_FINAL)/lodicule_m13.gds
 CHECK_THREADS ?= 4
 
-OWN_CHECKS := check-scan check-fourstate check-mbist check-utilization check-decap check-spares check-clocks check-antenna
+OWN_CHECKS := check-scan check-fourstate check-mbist check-utilization check-decap check-spares check-clocks check-antenna \
+	check-routing-layers
 
 .PHONY: own-checks $(OWN_CHECKS) check-antenna-cases
 
@@ -54,6 +55,15 @@ check-spares:
 
 check-clocks:
 	$(CHECK_PYTHON) scripts/checks/clocks.py --odb $(CHECK_ODB) --spef-dir $(CHECK_SPEF_DIR) --out $(CHECK_OUT)/clocks
+
+# The sign-off routing check counts the signal ports, which lie in the TopMetal2 bond pads, so this one holds the
+# signal and clock wiring to Metal1 to Metal5 without them
+check-routing-layers:
+	@mkdir -p $(CHECK_OUT)/routing_layers
+	CHECK_ODB=$(CHECK_ODB) CHECK_OUT=$(CHECK_OUT)/routing_layers $(CHECK_OPENROAD) \
+		-log $(CHECK_OUT)/routing_layers/routing_layers.log scripts/checks/routing_layers.tcl > /dev/null \
+		|| { head -60 $(CHECK_OUT)/routing_layers/result.txt || tail -8 $(CHECK_OUT)/routing_layers/routing_layers.log; exit 1; }
+	@cat $(CHECK_OUT)/routing_layers/result.txt
 
 check-antenna:
 	$(CHECK_PYTHON) scripts/checks/antenna.py --gds $(CHECK_GDS) --top lodicule_m13 --threads $(CHECK_THREADS) \

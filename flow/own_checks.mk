@@ -16,7 +16,7 @@ CHECK_THREADS ?= 4
 OWN_CHECKS := check-scan check-fourstate check-mbist check-utilization check-decap check-spares check-clocks check-antenna \
 	check-routing-layers
 
-.PHONY: own-checks $(OWN_CHECKS) check-antenna-cases
+.PHONY: own-checks $(OWN_CHECKS) check-antenna-cases check-routing-layers-cases
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
@@ -64,6 +64,12 @@ check-routing-layers:
 		-log $(CHECK_OUT)/routing_layers/routing_layers.log scripts/checks/routing_layers.tcl > /dev/null \
 		|| { head -60 $(CHECK_OUT)/routing_layers/result.txt || tail -8 $(CHECK_OUT)/routing_layers/routing_layers.log; exit 1; }
 	@cat $(CHECK_OUT)/routing_layers/result.txt
+
+# The routing-layer check on copies of a database: a TopVia1 and a TopMetal1 segment on one net and special wiring
+# on TopMetal2 on another must fail with both nets named, legal wiring must pass, and a copy cut short must fail
+ROUTING_CASES_ODB ?= $(PLACE_ODB)
+check-routing-layers-cases: $(ROUTING_CASES_ODB)
+	$(CHECK_PYTHON) tests/cases/routing_layers/run_cases.py --odb $(ROUTING_CASES_ODB) --out $(CHECK_OUT)/routing_layers_cases
 
 check-antenna:
 	$(CHECK_PYTHON) scripts/checks/antenna.py --gds $(CHECK_GDS) --top lodicule_m13 --threads $(CHECK_THREADS) \

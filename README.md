@@ -15,7 +15,7 @@ north-east corner.
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
 review or a failing test. `make signoff` from a clean checkout with an empty build folder (run r15, 3 hours on 8
 threads) reaches the GDS and a whole sign-off run in both modes, which ends SIGNOFF OPEN: every check passes but
-one, the routing check's top layer, which stands in `signoff/pending` as a fault of the sign-off command (see
+one, the routing check's top layer, which stood in `signoff/pending` as a fault of the sign-off command (see
 below). Setup (+0.024 ns), hold (+0.031 ns), clock pin slew (124.05 ps against 150 ps), DRC, LVS, gate-level
 simulation, antennas, parasitics, electrical limits and IR drop pass, with thin margins on setup and hold. r13 and
 r14 added ECO rounds of clock edits and hold repair on the ECO's own extraction (`runs/r13_release_run.rst`,
@@ -54,6 +54,7 @@ fault can add a whole further hunt (1.78 ms in a unit-bench probe, once no frame
 | Spare cells | at least 1.5%, every point within 200 um | 2.69%, 193.5 um, a tie cell each | r15 |
 | Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r15 |
 | MBIST on the netlist | every port | clean run passes, both faulted ports found | r15 |
+| Signal routing layers | Metal1 to Metal5 | 0 nets off them, 1,208,227 shapes on Metal2 to Metal5 and Via1 to Via4 (`make check-routing-layers`) | r15 |
 | Antenna | clean | 0 nets; 0 markers in the GDS with diodes counted only where the layers so far join them (`make check-antenna`) | r15, r15c |
 | DRC | clean, fill legal | 0 violations | r15 |
 | LVS | clean | 25 of 25 items pass | r15 |
@@ -68,11 +69,13 @@ them allow it, and a buffer beside a register clock pin over 0.20 ns at the slow
 `runs/r13_release_run.rst`). r14 read that clock pin slew at the typical corner, with an aim of 140 ps, and added a
 third ECO round that repairs hold on the second round's own extraction (`runs/r14_release_run.rst`).
 
-One pending row is the sign-off command's, not the design's: its routing check counts the 65 signal ports as nets
-above Metal5, because each port lies in the TopMetal2 bond pad of its own pad cell. It was tried again with signoff
-1.6d in r09, on r09's layout after the r11 trials and again before r12, in the whole runs r12, r13 and r14, on r14's
-layout once more, in r15 and on r15's layout again (r15c), and still fails. That row starts with 'tool:', and the routing-layer check of
-`scripts/check_floorplan.py` stands in for it (signals on Metal2 to Metal5).
+The sign-off command's routing check counts the 65 signal ports as nets above Metal5, because each port lies in the
+TopMetal2 bond pad of its own pad cell. It was tried again with signoff 1.6d in r09, on r09's layout after the r11
+trials and again before r12, in the whole runs r12, r13 and r14, on r14's layout once more, in r15 and on r15's
+layout again (r15c), and still failed, so the locked limits leave the routing top layer out. The own check
+`make check-routing-layers` holds the signal layers instead. It reads the final routed database and holds the wires,
+vias and any special wiring of every signal and clock net to Metal1 to Metal5, with the ports left out. On r15's
+layout it found 1,208,227 shapes of 70,645 routed nets, all on Metal2 to Metal5 and Via1 to Via4, in 16 s.
 
 ## Running it
 
@@ -84,7 +87,8 @@ It runs the model's self-test and checks that the committed vectors equal a fres
 runs the antenna check on its small cases (`make check-antenna-cases`), runs `signoff run
 signoff/lodicule_m13.toml --only lock,design,bench,coverage,mutants`, takes the flow through global placement with
 its constraint and macro checks (`make ci-place`), runs `signoff run --early` on the placed database and holds it
-to the floorplan and scan targets (`make check-floorplan`).
+to the floorplan and scan targets (`make check-floorplan`). Last, the routing-layer check runs on copies of the placed
+database, and the copy with a TopVia1 and a TopMetal1 wire must fail (`make check-routing-layers-cases`).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
 own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 55 minutes to the views and the sign-off
@@ -99,8 +103,9 @@ antenna check (r15c). It runs outside CI. `SIGNOFF_ARGS=--record` makes the run 
 | `eco` | ECO on the routed layout, round 1: setup sizing, hold, slew sizing, antennas, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own; `scripts/checks/views.py` then checks them against `constraints/` and the corners |
-| `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, antenna ratios in the GDS |
+| `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, antenna ratios in the GDS, routing layers of the signal wiring |
 | `check-antenna-cases` | the antenna check on three small layouts, two of which must fail (in CI) |
+| `check-routing-layers-cases` | the routing-layer check on copies of the placed database: unchanged, with legal wiring, with wiring above Metal5 and cut short, the last two of which must fail (in CI) |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |
 
@@ -124,6 +129,6 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 
 | constraints/ | SDC by mode: func and shift |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, GDS, ECO and view scripts |
 | scripts/ | the floorplan check and the project's own sign-off checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface and design review |
 | runs/ | run table, run records and the layout picture |

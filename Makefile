@@ -23,7 +23,7 @@ model-test:
 model-cases-check:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --out build/model/cases
-	diff -r -x antenna -x routing_layers tests/cases build/model/cases
+	diff -r -x routing_layers tests/cases build/model/cases
 
 # Documents build without a message
 docs:

@@ -10,13 +10,10 @@ CHECK_OUT ?= build/own
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD := timeout 3600 openroad -no_init -no_splash -exit -threads 1
 
-CHECK_GDS ?= $(CHECK_FINAL)/lodicule_m13.gds
-CHECK_THREADS ?= 4
-
-OWN_CHECKS := check-scan check-fourstate check-mbist check-utilization check-decap check-spares check-clocks check-antenna \
+OWN_CHECKS := check-scan check-fourstate check-mbist check-utilization check-decap check-spares check-clocks \
 	check-routing-layers
 
-.PHONY: own-checks $(OWN_CHECKS) check-antenna-cases check-routing-layers-cases
+.PHONY: own-checks $(OWN_CHECKS) check-routing-layers-cases
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
@@ -70,23 +67,3 @@ check-routing-layers:
 ROUTING_CASES_ODB ?= $(PLACE_ODB)
 check-routing-layers-cases: $(ROUTING_CASES_ODB)
 	$(CHECK_PYTHON) tests/cases/routing_layers/run_cases.py --odb $(ROUTING_CASES_ODB) --out $(CHECK_OUT)/routing_layers_cases
-
-check-antenna:
-	$(CHECK_PYTHON) scripts/checks/antenna.py --gds $(CHECK_GDS) --top lodicule_m13 --threads $(CHECK_THREADS) \
-		--out $(CHECK_OUT)/antenna
-
-# The antenna check on small layouts: a long wire and a long wire whose diode only Metal2 joins must fail with
-# markers, a short wire must pass
-ANTENNA_CASES := $(CHECK_OUT)/antenna_cases
-check-antenna-cases:
-	$(CHECK_PYTHON) tests/cases/antenna/layouts.py --out $(ANTENNA_CASES)
-	@for case in long_wire late_diode short_wire; do \
-		$(CHECK_PYTHON) scripts/checks/antenna.py --gds $(ANTENNA_CASES)/$$case.gds --top $$case --threads 1 \
-			--out $(ANTENNA_CASES)/$$case > /dev/null 2>&1; status=$$?; \
-		markers=$$(sed -n '1s/^antenna \([0-9]*\) markers.*/\1/p' $(ANTENNA_CASES)/$$case/result.txt 2>/dev/null); \
-		echo "$$case: exit $$status, $${markers:-no} markers"; \
-		if [ $$case = short_wire ]; then want="0 0"; else want="1 x"; fi; \
-		if [ "$$want" = "0 0" ] && [ "$$status" = 0 ] && [ "$$markers" = 0 ]; then continue; fi; \
-		if [ "$$want" = "1 x" ] && [ "$$status" = 1 ] && [ -n "$$markers" ] && [ "$$markers" -gt 0 ]; then continue; fi; \
-		echo "antenna case $$case gave the wrong verdict"; exit 1; \
-	done

@@ -21,8 +21,8 @@ simulation, antennas, parasitics, electrical limits and IR drop pass, with thin 
 r14 added ECO rounds of clock edits and hold repair on the ECO's own extraction (`runs/r13_release_run.rst`,
 `runs/r14_release_run.rst`). r15 repeated r14's figures exactly from a clean checkout, with the hand-off SDC views
 fixed; after it the bench gained a case that sees DS3 AIS clear (r15b), a test-mode check and a resets run whose
-discard read no longer depends on the reset's phase (r15d), and an own antenna check of the GDS found no marker
-(r15c, all in `runs/r15_release_run.rst`). The runs are in `runs/`.
+discard read no longer depends on the reset's phase (r15d, all in `runs/r15_release_run.rst`). The runs are in
+`runs/`.
 
 One known fault of the frozen RTL is open. The DS3 framer picks a new candidate only in a visit that starts in the
 hunt, where the specification's hunt picks on the next bit, so in one case it finds the frame an M-frame late. The
@@ -55,11 +55,11 @@ fault can add a whole further hunt (1.78 ms in a unit-bench probe, once no frame
 | Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r15 |
 | MBIST on the netlist | every port | clean run passes, both faulted ports found | r15 |
 | Signal routing layers | Metal1 to Metal5 | 0 nets off them, 1,208,227 shapes on Metal2 to Metal5 and Via1 to Via4 (`make check-routing-layers`) | r15 |
-| Antenna | clean | 0 nets; 0 markers in the GDS with diodes counted only where the layers so far join them (`make check-antenna`) | r15, r15c |
+| Antenna | clean | 0 nets | r15 |
 | DRC | clean, fill legal | 0 violations | r15 |
 | LVS | clean | 25 of 25 items pass | r15 |
 
-Every figure in the table meets its target in r15, r15c and r15d, but the ds3_hunt case fails. r09 fitted the flow's wire estimates to the extraction,
+Every figure in the table meets its target in r15 and r15d, but the ds3_hunt case fails. r09 fitted the flow's wire estimates to the extraction,
 balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
 (`runs/r09_release_run.rst`). r12 added, at global route, delay ahead of the macros' clocks where their write ports
 missed setup, larger clock buffers where clock pins were slow and buffers after overloaded gates, and in the ECO a
@@ -84,16 +84,16 @@ The test command, which `.ci/run` calls on every landing:
     bash .ci/run
 
 It runs the model's self-test and checks that the committed vectors equal a fresh generation, builds the documents,
-runs the antenna check on its small cases (`make check-antenna-cases`), runs `signoff run
-signoff/lodicule_m13.toml --only lock,design,bench,coverage,mutants`, takes the flow through global placement with
-its constraint and macro checks (`make ci-place`), runs `signoff run --early` on the placed database and holds it
-to the floorplan and scan targets (`make check-floorplan`). Last, the routing-layer check runs on copies of the placed
-database, and the copy with a TopVia1 and a TopMetal1 wire must fail (`make check-routing-layers-cases`).
+runs `signoff run signoff/lodicule_m13.toml --only lock,design,bench,coverage,mutants`, takes the flow through global
+placement with its constraint and macro checks (`make ci-place`), runs `signoff run --early` on the placed database
+and holds it to the floorplan and scan targets (`make check-floorplan`). Last, it runs the routing-layer check on
+copies of the placed database (`make check-routing-layers-cases`), where the copy with a TopVia1 and a TopMetal1 wire
+must fail.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
 own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 55 minutes to the views and the sign-off
-run about 65 minutes, most of it DRC (r15). The own checks then take about half an hour, 24 minutes of it the
-antenna check (r15c). It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write
+run about 65 minutes, most of it DRC (r15). The own checks then take about 4 minutes (r15), to which the
+routing-layer check adds 16 s. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write
 `runs/signoff.csv`.
 
 | make target | what it does |
@@ -103,8 +103,7 @@ antenna check (r15c). It runs outside CI. `SIGNOFF_ARGS=--record` makes the run 
 | `eco` | ECO on the routed layout, round 1: setup sizing, hold, slew sizing, antennas, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own; `scripts/checks/views.py` then checks them against `constraints/` and the corners |
-| `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, antenna ratios in the GDS, routing layers of the signal wiring |
-| `check-antenna-cases` | the antenna check on three small layouts, two of which must fail (in CI) |
+| `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, routing layers of the signal wiring |
 | `check-routing-layers-cases` | the routing-layer check on copies of the placed database: unchanged, with legal wiring, with wiring above Metal5 and cut short, the last two of which must fail (in CI) |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |

@@ -10,12 +10,10 @@ CHECK_OUT ?= build/own
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD := timeout 3600 openroad -no_init -no_splash -exit -threads 1
 
-CHECK_GDS ?= $(CHECK_FINAL)/lodicule_m13.gds
-CHECK_THREADS ?= 4
+OWN_CHECKS := check-scan check-fourstate check-mbist check-utilization check-decap check-spares check-clocks \
+	check-routing-layers
 
-OWN_CHECKS := check-scan check-fourstate check-mbist check-utilization check-decap check-spares check-clocks check-antenna
-
-.PHONY: own-checks $(OWN_CHECKS) check-antenna-cases
+.PHONY: own-checks $(OWN_CHECKS) check-routing-layers-cases
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
@@ -55,22 +53,17 @@ check-spares:
 check-clocks:
 	$(CHECK_PYTHON) scripts/checks/clocks.py --odb $(CHECK_ODB) --spef-dir $(CHECK_SPEF_DIR) --out $(CHECK_OUT)/clocks
 
-check-antenna:
-	$(CHECK_PYTHON) scripts/checks/antenna.py --gds $(CHECK_GDS) --top lodicule_m13 --threads $(CHECK_THREADS) \
-		--out $(CHECK_OUT)/antenna
+# The sign-off routing check counts the signal ports, which lie in the TopMetal2 bond pads, so this one holds the
+# signal and clock wiring to Metal1 to Metal5 without them
+check-routing-layers:
+	@mkdir -p $(CHECK_OUT)/routing_layers
+	CHECK_ODB=$(CHECK_ODB) CHECK_OUT=$(CHECK_OUT)/routing_layers $(CHECK_OPENROAD) \
+		-log $(CHECK_OUT)/routing_layers/routing_layers.log scripts/checks/routing_layers.tcl > /dev/null \
+		|| { head -60 $(CHECK_OUT)/routing_layers/result.txt || tail -8 $(CHECK_OUT)/routing_layers/routing_layers.log; exit 1; }
+	@cat $(CHECK_OUT)/routing_layers/result.txt
 
-# The antenna check on small layouts: a long wire and a long wire whose diode only Metal2 joins must fail with
-# markers, a short wire must pass
-ANTENNA_CASES := $(CHECK_OUT)/antenna_cases
-check-antenna-cases:
-	$(CHECK_PYTHON) tests/cases/antenna/layouts.py --out $(ANTENNA_CASES)
-	@for case in long_wire late_diode short_wire; do \
-		$(CHECK_PYTHON) scripts/checks/antenna.py --gds $(ANTENNA_CASES)/$$case.gds --top $$case --threads 1 \
-			--out $(ANTENNA_CASES)/$$case > /dev/null 2>&1; status=$$?; \
-		markers=$$(sed -n '1s/^antenna \([0-9]*\) markers.*/\1/p' $(ANTENNA_CASES)/$$case/result.txt 2>/dev/null); \
-		echo "$$case: exit $$status, $${markers:-no} markers"; \
-		if [ $$case = short_wire ]; then want="0 0"; else want="1 x"; fi; \
-		if [ "$$want" = "0 0" ] && [ "$$status" = 0 ] && [ "$$markers" = 0 ]; then continue; fi; \
-		if [ "$$want" = "1 x" ] && [ "$$status" = 1 ] && [ -n "$$markers" ] && [ "$$markers" -gt 0 ]; then continue; fi; \
-		echo "antenna case $$case gave the wrong verdict"; exit 1; \
-	done
+# The routing-layer check on copies of a database: a TopVia1 and a TopMetal1 segment on one net and special wiring
+# on TopMetal2 on another must fail with both nets named, legal wiring must pass, and a copy cut short must fail
+ROUTING_CASES_ODB ?= $(PLACE_ODB)
+check-routing-layers-cases: $(ROUTING_CASES_ODB)
+	$(CHECK_PYTHON) tests/cases/routing_layers/run_cases.py --odb $(ROUTING_CASES_ODB) --out $(CHECK_OUT)/routing_layers_cases

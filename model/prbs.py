@@ -1,4 +1,4 @@
-"""PRBS-15 (x^15 + x^14 + 1) and recorded random bit sources for the DS1s."""
+"""PRBS-15 (x^15 + x^14 + 1), recorded random and all-ones bit sources for the DS1s."""
 
 import random
 
@@ -61,3 +61,17 @@ class RandomSource:
 
     def sent(self, start, n):
         return self.history[start:start + n]
+
+
+class OnesSource:
+    """A DS1 sending all ones, as a DS1 AIS does."""
+
+    def __init__(self):
+        self.count = 0
+
+    def take(self, n):
+        self.count += n
+        return [1] * n
+
+    def sent(self, start, n):
+        return [1] * max(0, min(n, self.count - start))

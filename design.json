@@ -95,7 +95,7 @@
       "+test=spi",
       "+test=resets",
       "+test=vectors +cases=ds2_fbit,ais_clear",
-      "+test=vectors +cases=j1,ds3_lof"
+      "+test=vectors +cases=j1,ds3_lof,ds3_hunt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,8 +29,9 @@ hunt, where the specification's hunt picks on the next bit, so in one case it fi
 vector case ds3_hunt shows it and fails on the RTL, outside the sign-off set (`tb/README.rst`). A fix passes it in
 simulation, but the run that took it through the flow, r16, missed setup by 0.25 ns on an unrelated transmit path
 (`runs/r16_framer_trial.rst`), so it is not in the RTL. With an all-ones payload, as DS1 AIS sends, the fault
-matters more. The specified hunt is slow there (up to 454 us after a loss in `model/reframe_times.py ones`), and the
-fault can add a whole further hunt (1.78 ms in a unit-bench probe, once no frame within 10.6 ms).
+matters more. The specified hunt is slow there (up to 473 us after a loss with the DS2s in step, in
+`model/reframe_times.py ones`), and the fault can add a whole further hunt (1.78 ms in a unit-bench probe, once no
+frame within 10.6 ms).
 
 ## Targets and results
 

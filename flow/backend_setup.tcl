@@ -26,18 +26,18 @@ set estimate_wire_capacitance 1.65e-4
 # Longest net that repair_design leaves unbuffered, in um: r08 routed single gates into 1 to 1.6 mm of wire
 set repair_max_wire 700
 
-# Flow-only targets for repair_design, tighter than the kit's limits. On r15's routed layout 637 nets had over
+# Flow-only slew target for repair_design, tighter than the kit's limits. On r15's routed layout 637 nets had over
 # 0.6 ns of slew at the slow corner, and the worst paths of r15 and r16 ran through small gates into 70 to 250 fF
-# at 0.9 to 3.1 ns (r16 lost 2.7 ns of a 6.3 ns path so), which the ECO cannot mend by sizing. Fanout stops at 6,
-# so that the diodes of antenna repair leave nets within the kit's limit of 8.
+# at 0.9 to 3.1 ns (r16 lost 2.7 ns of a 6.3 ns path so), which the ECO cannot mend by sizing. A fanout target of
+# 6 was tried as well, to leave room for antenna diodes, but it buffered 4,219 nets (9,101 buffers against 2,513
+# in r15) and the first global route of r17 overflowed in the central column. Diodes over the limit of 8 are
+# split off after antenna repair instead.
 set repair_slew_target 0.6
-set repair_fanout_target 6
 
 proc set_repair_targets {} {
     foreach mode {func shift} {
         set_mode $mode
         set_max_transition $::repair_slew_target [current_design]
-        set_max_fanout $::repair_fanout_target [current_design]
     }
     set_mode func
 }

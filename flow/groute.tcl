@@ -46,14 +46,15 @@ puts "macro antenna diodes $diodes"
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
-# Route, and stop here if it overflows
+# First route, for the parasitics of repair. Its overflow is kept in its own report and does not stop the stage,
+# because every net is routed again on the repaired placement below, and that route must not overflow.
 set congestion $report_dir/groute_congestion.rpt
-file delete -force $congestion
+set first_congestion $report_dir/groute_congestion_first.rpt
+file delete -force $congestion $first_congestion $report_dir/groute_congestion_incremental.rpt
 pin_access
-global_route -congestion_iterations $groute_iterations -congestion_report_file $congestion -allow_congestion -verbose
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    write_db $out_dir/groute_failed.odb
-    error "global routing overflows, see $congestion"
+global_route -congestion_iterations $groute_iterations -congestion_report_file $first_congestion -allow_congestion -verbose
+if {[file exists $first_congestion] && [file size $first_congestion] > 0} {
+    puts "first global route overflows, see $first_congestion"
 }
 
 # Repair with global route parasitics, then put moved cells back on the routes
@@ -113,7 +114,7 @@ repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $ant
 global_route -start_incremental
 set splits [edit_split_fanout groute_fanout]
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_congestion_fanout.rpt
 write_edit_log
 puts "groute fanout buffers $splits, nets over the fanout limit [edit_fanout_over]"
 check_placement -verbose

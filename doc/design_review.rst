@@ -188,6 +188,71 @@ testbench build does not enable them.
        ``+test=vectors +cases=ds3_lof``: DS3 1 loses frame after every DS2 has framed, and the DS2 status and F-bit
        counters of DS3 0 and 2 are read at the end.
 
+Rows C1 to C6 come from the layouts of r15 to r18 and from the reference model, after RTL freeze. Each RTL change
+among them has the failing case in its row as its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Vector case ds3_hunt. A decoy residue of DS3 0 misses on bit 2,634 and the true F residue qualifies on bit
+       2,635, in the same two-bit visit. ``rx_ds3_framer`` picked only in a visit that started in the hunt, so it
+       found the frame one M-frame late and counter 9 read 0 where 1 is due. With an all-ones DS1 payload the fault
+       could add a whole further hunt (1.78 ms in a unit-bench probe, once no frame within 10.6 ms).
+     - high
+     - Stage 1 marks the residues of a visit that follow its overhead bit (all of them in the hunt), stage 2 masks
+       the pick with that mark, and the pick applies whenever the next mode is the hunt.
+     - ``+test=vectors +cases=j1,ds3_lof,ds3_hunt`` in the sign-off set. ``+test=vectors +cases=ds3_ones``, every
+       DS1 all ones, two DS3s reframing within the specified 473 us.
+   * - C2
+     - r16 missed setup by 0.250 ns on 27 endpoints, all from ``s2_ds3`` to ``s3_bits`` in ``tx_m12``. The select
+       of one of three store words spanned all 96 bits, and an a22oi_1, a nand3_1 and a nand2_2 drove 72 to 125 fF
+       (2.7 ns of a 6.3 ns path).
+     - high
+     - A store that the visit does not read is captured as zero, from a select registered beside its capture
+       flops, and the refill word is the OR of the three captures.
+     - Run r18 (setup at every stage). The bench set, whose DS1 PRBS checks read every refill byte.
+   * - C3
+     - r15's routed layout missed setup by 0.528 ns on 249 ``rd_ptr`` endpoints of ``rx_drop``. The 84-way
+       pointer select, the fill compare and the enables of 420 pointer flops took one cycle.
+     - high
+     - The scanned tributary's pointer and fill are registered and judged a cycle later. The scan stops on a read
+       and the candidate behind it is scanned again after the push, so no tributary is skipped. A byte now takes
+       at least 5 cycles (26.8 million bytes per second against 16.2 million).
+     - Run r18. ``+test=workload`` and ``+test=echoes`` (PRBS lock and check of all 84 drop tributaries), the
+       ``one_byte_in_flight`` assertion in the ``infra`` bench.
+   * - C4
+     - Small gates drove long wires on the worst paths of r15 and r16 (a nor2_1 into 244 fF at 3.1 ns of slew
+       between the add FIFO and ``tx_writer``), and the ECO could only size cells. Antenna diodes took 21 nets of
+       r15's final layout over the fanout limit of 8, one buffer to 8 gates and 7 diodes.
+     - high
+     - ``repair_design`` works to a flow-only slew target of 0.6 ns after the tree and at global route. ECO round 1
+       puts a buffer beside each overloaded gate on a path that still misses, on the extracted wires. After each
+       antenna repair a buffer takes the farthest gates of a net over the fanout limit.
+     - Run r18: the stage timing reports, ``reports/eco_edits.txt``, ``nets_over_fanout_limit`` in
+       ``reports/eco*.txt`` and the electrical check of the sign-off command.
+   * - C5
+     - The sign-off routing check counted the 65 signal ports as nets above Metal5, because each lies in the
+       TopMetal2 bond pad of its pad cell, and stood open in every release run from r09 to r15.
+     - medium
+     - The locked limits leave the routing top layer out. ``make check-routing-layers`` holds every signal and
+       clock wire and via of the final database to Metal1 to Metal5, with the ports left out.
+     - ``make check-routing-layers`` in ``make signoff``. ``make check-routing-layers-cases`` in CI, which must fail
+       on a copy with a TopMetal1 wire and a TopVia1.
+   * - C6
+     - The project kept its own copy of the kit's antenna deck and tests of it, beside the sign-off command's
+       antenna check.
+     - medium
+     - The copy, its cases and its CI step are taken out. The diode beside each macro input and each gate that a
+       macro drives stays, because the macro abstracts carry no antenna data.
+     - The antenna check of the sign-off command.
+
 Two smaller points were taken into the plan without a row: the scan flop count is about 10,000 (eight chains of
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the
 project's figure. The frozen netlist has 11,351 flops in chains of 1,418 and 1,419.

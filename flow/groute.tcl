@@ -96,22 +96,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
-# Slew once more, on the routes of the repaired placement. The repairs above time the nets that they change from
-# placement, and r18 left this stage with a nand2_1 into 181 fF of routed wire (1.68 ns of slew, -1.46 ns) where
-# its last setup repair had read -0.30 ns. Setup is then repaired by sizing only, which keeps the routes.
-estimate_parasitics -global_routing
-report_stage_timing groute_before_slew
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_tns_percent -skip_last_gasp \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-
 # The incremental route after repair can leave a few gcells over capacity (r09: one, at a macro corner): route
 # every net again on the repaired placement, and stop if that overflows. Without -allow_congestion the router
 # itself stops on an overflow that its last iterations leave; its report file can still list the congestion of an

@@ -195,30 +195,24 @@ module tx_m12
   end
 
   // Read words straight from the macro pins
-  // A store that the visit does not read is captured as zero, so the refill word is the OR of the three and no
-  // select has to reach all 96 bits. r16 lost 0.25 ns where one s2_ds3 register and small gates spanned the stores.
-  logic [NUM_DS3-1:0] s1_store_read;
+  // Each store's word is kept only when the visit reads that store, by a select registered beside its capture
+  // flops, so the refill word is the OR of the three and no select has to reach all 96 bits. r16 lost 0.25 ns where
+  // one s2_ds3 register and small gates spanned the stores. The capture flops stay on the macro pins (r18 put a gate
+  // ahead of them and lost 0.85 ns of read slack to wire buffers).
   logic [14:0] ctx_word;
   logic [NUM_DS3-1:0][31:0] store_word;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1_store_read <= '0;
-    end else begin
-      for (int d = 0; d < NUM_DS3; d++) begin
-        s1_store_read[d] <= slot_ds3_q == 2'(d);
-      end
-    end
-  end
+  logic [NUM_DS3-1:0] s2_store_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_word <= '0;
       store_word <= '0;
+      s2_store_read <= '0;
     end else begin
       ctx_word <= ctx_rd_data[14:0];
+      store_word <= store_rd_data;
       for (int d = 0; d < NUM_DS3; d++) begin
-        store_word[d] <= store_rd_data[d] & {32{s1_store_read[d]}};
+        s2_store_read[d] <= s1_ds3 == 2'(d);
       end
     end
   end
@@ -307,7 +301,7 @@ module tx_m12
   always_comb begin
     refill_word = '0;
     for (int d = 0; d < NUM_DS3; d++) begin
-      refill_word = refill_word | store_word[d];
+      refill_word = refill_word | (store_word[d] & {32{s2_store_read[d]}});
     end
   end
   assign refill_byte = refill_word[8 * s2_read[s2_refill_lane][1:0] +: 8];

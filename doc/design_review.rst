@@ -188,7 +188,7 @@ testbench build does not enable them.
        ``+test=vectors +cases=ds3_lof``: DS3 1 loses frame after every DS2 has framed, and the DS2 status and F-bit
        counters of DS3 0 and 2 are read at the end.
 
-Rows C1 to C6 come from the layouts of r15 to r18 and from the reference model, after RTL freeze. Each RTL change
+Rows C1 to C6 come from the layouts of r15 to r20 and from the reference model, after RTL freeze. Each RTL change
 among them has the failing case in its row as its reason.
 
 .. list-table::
@@ -215,9 +215,10 @@ among them has the failing case in its row as its reason.
        of one of three store words spanned all 96 bits, and an a22oi_1, a nand3_1 and a nand2_2 drove 72 to 125 fF
        (2.7 ns of a 6.3 ns path).
      - high
-     - A store that the visit does not read is captured as zero, from a select registered beside its capture
-       flops, and the refill word is the OR of the three captures.
-     - Run r18 (setup at every stage). The bench set, whose DS1 PRBS checks read every refill byte.
+     - Each store's word passes a select flop of its own, registered beside its capture flops, and the refill word
+       is the OR of the three. The capture flops take the macro outputs directly. r18 zeroed the word ahead of
+       them, and the flops left the macro pins (0.7 ns of wire buffers on the read path).
+     - Runs r18 and r20 (setup at every stage). The bench set, whose DS1 PRBS checks read every refill byte.
    * - C3
      - r15's routed layout missed setup by 0.528 ns on 249 ``rd_ptr`` endpoints of ``rx_drop``. The 84-way
        pointer select, the fill compare and the enables of 420 pointer flops took one cycle.
@@ -225,8 +226,8 @@ among them has the failing case in its row as its reason.
      - The scanned tributary's pointer and fill are registered and judged a cycle later. The scan stops on a read
        and the candidate behind it is scanned again after the push, so no tributary is skipped. A byte now takes
        at least 5 cycles (26.8 million bytes per second against 16.2 million).
-     - Run r18. ``+test=workload`` and ``+test=echoes`` (PRBS lock and check of all 84 drop tributaries), the
-       ``one_byte_in_flight`` assertion in the ``infra`` bench.
+     - Runs r18 and r20. ``+test=workload`` and ``+test=echoes`` (PRBS lock and check of all 84 drop tributaries).
+       The ``one_byte_in_flight`` assertion in the ``ds2`` bench.
    * - C4
      - Small gates drove long wires on the worst paths of r15 and r16 (a nor2_1 into 244 fF at 3.1 ns of slew
        between the add FIFO and ``tx_writer``), and the ECO could only size cells. Antenna diodes took 21 nets of
@@ -235,7 +236,7 @@ among them has the failing case in its row as its reason.
      - ``repair_design`` works to a flow-only slew target of 0.6 ns after the tree and at global route. ECO round 1
        puts a buffer beside each overloaded gate on a path that still misses, on the extracted wires. After each
        antenna repair a buffer takes the farthest gates of a net over the fanout limit.
-     - Run r18: the stage timing reports, ``reports/eco_edits.txt``, ``nets_over_fanout_limit`` in
+     - Runs r18 and r20: the stage timing reports, ``reports/eco_edits.txt``, ``nets_over_fanout_limit`` in
        ``reports/eco*.txt`` and the electrical check of the sign-off command.
    * - C5
      - The sign-off routing check counted the 65 signal ports as nets above Metal5, because each lies in the

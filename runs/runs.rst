@@ -259,3 +259,34 @@ something are beside this file.
      - 0
      - 2.287
      - r16
+   * - the framer fix, the store word zeroed ahead of its capture, the drop candidate; slew target and fanout
+       target 6
+     - framer fix, zeroed store captures, drop candidate
+     - global route (first route overflows, the stage stops)
+     - -0.502 after the tree
+     - -15.0
+     - +0.042
+     - 207
+     -
+     - 2.236
+     - r17, in r18
+   * - the same without the fanout target, from a clean checkout
+     - framer fix, zeroed store captures, drop candidate
+     - GDS, whole sign-off run (SIGNOFF FAIL: slack, clocks, electrical)
+     - -0.307
+     - -1.10
+     - +0.029
+     - 0
+     - 0
+     - 2.306
+     - r18
+   * - r18 with a second slew repair at the end of global route
+     - framer fix, zeroed store captures, drop candidate
+     - global route (stopped in detailed routing)
+     - -1.744
+     - -113.5
+     -
+     - 0
+     -
+     - 2.304
+     - r19, in r18

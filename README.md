@@ -8,59 +8,57 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of the release run r15 (the same layout as r14): the pad ring with its bond pads, the two stacks of
-four macros at the south corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the
-north-east corner.
+The routed chip of run r15: the pad ring with its bond pads, the two stacks of four macros at the south corners,
+u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
-review or a failing test. `make signoff` from a clean checkout with an empty build folder (run r15, 3 hours on 8
-threads) reaches the GDS and a whole sign-off run in both modes, which ends SIGNOFF OPEN: every check passes but
-one, the routing check's top layer, which stood in `signoff/pending` as a fault of the sign-off command (see
-below). Setup (+0.024 ns), hold (+0.031 ns), clock pin slew (124.05 ps against 150 ps), DRC, LVS, gate-level
-simulation, antennas, parasitics, electrical limits and IR drop pass, with thin margins on setup and hold. r13 and
-r14 added ECO rounds of clock edits and hold repair on the ECO's own extraction (`runs/r13_release_run.rst`,
-`runs/r14_release_run.rst`). r15 repeated r14's figures exactly from a clean checkout, with the hand-off SDC views
-fixed; after it the bench gained a case that sees DS3 AIS clear (r15b), a test-mode check and a resets run whose
-discard read no longer depends on the reset's phase (r15d, all in `runs/r15_release_run.rst`). The runs are in
-`runs/`.
+review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C3 for the latest three). The
+last whole run is r18 (`runs/r18_closure_runs.rst`): `make signoff` from a clean checkout of commit c806439 reached
+the GDS and a whole sign-off run, which ended SIGNOFF FAIL with 26 checks passed. Setup misses by 0.307 ns on 6
+endpoints, the transmit stores' address and enable pins; 11 clock pins of the transmit staging groups reach 272 ps
+against 150 ps; and 3 buffer outputs in `rx_m12` drive up to 326.7 fF against 300 fF. Hold, DRC, LVS (25 of 25),
+antenna, routing, IR drop, gate-level simulation (12 of 12), equivalence, crossings, bench, coverage and mutants
+pass. r15, the layout before these changes, ended SIGNOFF OPEN with setup at +0.024 ns, and r16 showed that this
+margin did not survive a small change (`runs/r16_framer_trial.rst`).
 
-One known fault of the frozen RTL is open. The DS3 framer picks a new candidate only in a visit that starts in the
-hunt, where the specification's hunt picks on the next bit, so in one case it finds the frame an M-frame late. The
-vector case ds3_hunt shows it and fails on the RTL, outside the sign-off set (`tb/README.rst`). A fix passes it in
-simulation, but the run that took it through the flow, r16, missed setup by 0.25 ns on an unrelated transmit path
-(`runs/r16_framer_trial.rst`), so it is not in the RTL. With an all-ones payload, as DS1 AIS sends, the fault
-matters more. The specified hunt is slow there (up to 473 us after a loss with the DS2s in step, in
-`model/reframe_times.py ones`), and the fault can add a whole further hunt (1.78 ms in a unit-bench probe, once no
-frame within 10.6 ms).
+Since r15 the RTL has three changes. The DS3 framer picks a residue that qualifies in the same visit as a miss or a
+loss of frame, so the ds3_hunt case now passes and is in the sign-off bench set. `rx_drop` judges each scanned
+tributary a cycle later from registers. `tx_m12` selects the refill word of the visited store as an OR of the three
+stores' words, each passed by a select flop beside its store. r18 zeroed each word ahead of its capture flops, and
+those flops left the macro pins, which took the read slack that had closed the store address paths in r15. The RTL
+now captures straight from the pins again (commit 553e332, run r20, whose sign-off was not reached in this state of
+the records). The flow repairs slew to a flow-only target of 0.6 ns, and the ECO buffers overloaded gates on the
+extracted wires. Global route still ends about 1 ns worse than its last repair reads, where routes of the repaired
+placement detour (r18: a nand2_1 into 181 fF; r20: a nand4_1 into 150 fF for two loads 180 um apart).
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r15, r15d |
-| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set (35.8 s together); the ds3_hunt case outside it fails | r15d |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r15, r15d |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 75.0% (r15b: 90.0%, 80.0%); the survivors are listed in `tb/README.rst` | r15d |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r15d |
-| Standard cells | about 31,000 planned | 51,796 at synthesis (47,055 without buffers and ties) at VISIT_BITS = 2 | r01, r07 |
-| Utilization | 52% fixes the core | 52.64% at the floorplan, core 1,935.36 um, die 2,661.12 um; 61.55% final | r07, r15 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.024 ns (r16, the framer trial: -0.250 ns; r12: -0.106 ns, 13 endpoints; r09: -1.069 ns, 252 endpoints) | r15 |
-| Hold, every mode and corner | WNS >= 0 | +0.031 ns | r15 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r15 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass | r15 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | slew, capacitance and fanout pass (r09: one macro address pin at 0.639 ns against its 0.595 ns) | r15 |
-| Clock pin slew at the typical corner | at most 150 ps | 124.05 ps, 0 of 11,353 pins over (r13: 148.41 ps; r12: 230.5 ps, 1 pin; r09: 315 ps, 72 pins) | r15 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 115.6 mW) | r15 |
-| Decap between the core rails | at least 300 pF, spread | 321.5 pF (10,064 cells) | r15 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.69%, 193.5 um, a tie cell each | r15 |
-| Scan | eight chains, shift at 25 MHz | 1,418 and 1,419 flops, 256 bits shifted through each on the netlist | r15 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r15 |
-| Signal routing layers | Metal1 to Metal5 | 0 nets off them, 1,208,227 shapes on Metal2 to Metal5 and Via1 to Via4 (`make check-routing-layers`) | r15 |
-| Antenna | clean | 0 nets | r15 |
-| DRC | clean, fill legal | 0 violations | r15 |
-| LVS | clean | 25 of 25 items pass | r15 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r18 |
+| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set, ds3_hunt among them (35.7 to 36.3 s together); ds3_ones and the other cases outside the set pass | r18, main |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r18 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0%; the survivors are listed in `tb/README.rst` | r18, main |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r18, main |
+| Standard cells | about 31,000 planned | 51,721 at synthesis (47,053 without buffers and ties) at VISIT_BITS = 2 | r01, r18 |
+| Utilization | 52% fixes the core | 52.59% at the floorplan, core 1,935.36 um, die 2,661.12 um (die area 7,081,560 um2, the goal's limit); 61.94% final | r07, r18 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-0.307 ns, 6 endpoints** (r15: +0.024 ns; r16: -0.250 ns) | r18 |
+| Hold, every mode and corner | WNS >= 0 | +0.029 ns | r18 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r18 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass | r18 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **3 pins over 300 fF (326.7 fF)**; slew and fanout pass | r18 |
+| Clock pin slew at the typical corner | at most 150 ps | **272.04 ps, 11 of 11,381 pins over** (r15: 124.05 ps) | r18 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 117.0 mW) | r18 |
+| Decap between the core rails | at least 300 pF, spread | 318.1 pF (9,954 cells) | r18 |
+| Spare cells | at least 1.5%, every point within 200 um | 2.65%, 193.4 um, a tie cell each | r18 |
+| Scan | eight chains, shift at 25 MHz | 1,423 and 1,418 flops, 256 bits shifted through each on the netlist | r18 |
+| MBIST on the netlist | every port | clean run passes, both faulted ports found | r18 |
+| Signal routing layers | Metal1 to Metal5 | the sign-off routing check passes; 0 nets off Metal1 to Metal5 (`make check-routing-layers`) | r18 |
+| Antenna | clean | 0 nets | r18 |
+| DRC | clean, fill legal | 0 violations | r18 |
+| LVS | clean | 25 of 25 items pass | r18 |
 
-Every figure in the table meets its target in r15 and r15d, but the ds3_hunt case fails. r09 fitted the flow's wire estimates to the extraction,
+The figures in bold miss their targets in r18. r09 fitted the flow's wire estimates to the extraction,
 balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
 (`runs/r09_release_run.rst`). r12 added, at global route, delay ahead of the macros' clocks where their write ports
 missed setup, larger clock buffers where clock pins were slow and buffers after overloaded gates, and in the ECO a
@@ -68,12 +66,14 @@ slew repair (`runs/r12_release_run.rst`). r13 added a second ECO round on the EC
 ahead of the clock pins of the registers and the macro that still missed setup, where their hold and the paths from
 them allow it, and a buffer beside a register clock pin over 0.20 ns at the slow corner (`flow/eco_clock.tcl`,
 `runs/r13_release_run.rst`). r14 read that clock pin slew at the typical corner, with an aim of 140 ps, and added a
-third ECO round that repairs hold on the second round's own extraction (`runs/r14_release_run.rst`).
+third ECO round that repairs hold on the second round's own extraction (`runs/r14_release_run.rst`). r18 added a
+flow-only slew target of 0.6 ns for `repair_design`, buffers beside overloaded gates in ECO round 1 on the
+extracted wires, and a buffer that takes the farthest gates of a net that antenna diodes put over the fanout limit
+(`runs/r18_closure_runs.rst`).
 
 The sign-off command's routing check counts the 65 signal ports as nets above Metal5, because each port lies in the
-TopMetal2 bond pad of its own pad cell. It was tried again with signoff 1.6d in r09, on r09's layout after the r11
-trials and again before r12, in the whole runs r12, r13 and r14, on r14's layout once more, in r15 and on r15's
-layout again (r15c), and still failed, so the locked limits leave the routing top layer out. The own check
+TopMetal2 bond pad of its own pad cell, so the locked limits leave the routing top layer out. Before that, the item
+stood open in every release run from r09 to r15. The own check
 `make check-routing-layers` holds the signal layers instead. It reads the final routed database and holds the wires,
 vias and any special wiring of every signal and clock net to Metal1 to Metal5, with the ports left out. On r15's
 layout it found 1,208,227 shapes of 70,645 routed nets, all on Metal2 to Metal5 and Via1 to Via4, in 16 s.
@@ -92,16 +92,15 @@ copies of the placed database (`make check-routing-layers-cases`), where the cop
 must fail.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
-own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 55 minutes to the views and the sign-off
-run about 65 minutes, most of it DRC (r15). The own checks then take about 4 minutes (r15), to which the
-routing-layer check adds 16 s. It runs outside CI. `SIGNOFF_ARGS=--record` makes the run write
-`runs/signoff.csv`.
+own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 45 minutes to the views, the sign-off run
+about 62 minutes, most of it DRC, and the own checks about 3 minutes (r18). They run outside CI.
+`SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv`.
 
 | make target | what it does |
 |---|---|
 | `synth`, `floorplan`, `pdn`, `place` | front of the flow, one Tcl script and one checkpoint per stage in build/flow |
 | `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | back of the flow to the routed checkpoint in build/flow/routed |
-| `eco` | ECO on the routed layout, round 1: setup sizing, hold, slew sizing, antennas, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
+| `eco` | ECO on the routed layout, round 1: setup sizing, buffers beside overloaded gates, hold, slew sizing, antennas, a buffer where diodes put a net over fanout 8, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
 | `gds` | the final GDS with density fill and the seal ring |
 | `views` | hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own; `scripts/checks/views.py` then checks them against `constraints/` and the corners |
 | `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, routing layers of the signal wiring |

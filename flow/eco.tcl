@@ -167,6 +167,45 @@ if {$eco_round == 1} {
     foreach line $slew_log { puts $file $line }
     close $file
     puts "ECO slew repair:\n[join $slew_log \n]"
+
+    # Pins over their capacitance limit: the driver takes larger sizes of its own function until the pin is off the
+    # report. r18 left three rx_m12 buffers at 326 fF against 300 fF, which the slew repair does not see.
+    proc cap_violators {} {
+        set report $::report_dir/eco_cap_check.txt
+        report_check_types -max_capacitance -violators -digits 3 > $report
+        set file [open $report]
+        set lines [split [read $file] \n]
+        close $file
+        set found {}
+        foreach line $lines {
+            if {![string match *VIOLATED* $line]} continue
+            if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit cap slack]} {
+                error "ECO: unparsed capacitance report line: $line"
+            }
+            dict set found $name [list $limit $cap]
+        }
+        return $found
+    }
+    set cap_log {}
+    dict for {name values} [cap_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} { error "ECO: the capacitance report names $name, which is no pin" }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        foreach size [larger_sizes $master] {
+            if {![dict exists [cap_violators] $name]} break
+            foreach other [get_pins -of_objects $cell] { touch_pin [get_full_name $other] }
+            replace_cell $cell [lindex [get_lib_cells $size] 0]
+            incr fixes
+        }
+        set left [expr {[dict exists [cap_violators] $name] ? "still over" : "within"}]
+        lappend cap_log [format "%s: %s pF against %s, driver %s %s -> %s, %s" $name [lindex $values 1] \
+            [lindex $values 0] [get_full_name $cell] $master [get_property $cell ref_name] $left]
+    }
+    set file [open $report_dir/eco_cap.txt w]
+    foreach line $cap_log { puts $file $line }
+    close $file
+    puts "ECO capacitance repair:\n[join $cap_log \n]"
     source flow/eco_fixes.tcl
 } elseif {$eco_round == 2} {
     source flow/eco_clock.tcl

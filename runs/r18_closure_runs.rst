@@ -154,3 +154,66 @@ The flow's own fanout report counts the diodes as fanout as well. With the split
 is over 8 in r18's final database. Two clock tree nets are, by that count: ``clkbuf_8_42_0`` drives 6 cells and 9
 diodes, and ``clkbuf_6_42_0`` 7 cells and 3 diodes. The split leaves clock nets to the tree, and the sign-off command
 does not count the diodes as fanout.
+
+r20: the store words captured at the pins
+-----------------------------------------
+
+r20 (commit 553e332, the RTL of this state) captures each store's word straight from the macro pins and zeroes it
+after the capture flops, by a select flop beside each store. It ran from a fresh clone from 00:15.
+
+.. list-table:: Flow timing at the slow corner in func mode, in ns; hold is the worst scene
+   :header-rows: 1
+
+   * - stage
+     - r18
+     - r20
+   * - synthesis
+     - 51,721 cells
+     - 51,812 cells
+   * - clock tree
+     - -1.871, TNS -129.8
+     - -1.005, TNS -125.4
+   * - repair after the tree
+     - -0.714, TNS -7.0, 1,027 hold cells
+     - -0.366, TNS -6.2, hold +0.026, 665 hold cells
+   * - global route, first repair
+     - -0.473
+     - -0.240, TNS -12.1
+   * - global route, after the edits
+     - -0.993
+     - -0.326, TNS -12.0 (85 clock edits, no stage buffer)
+   * - global route, end
+     - -1.462, TNS -69.8
+     - -1.721, TNS -42.3, hold +0.014
+   * - routed
+     - -1.122, TNS -33.2, hold -0.159
+     - -2.213, TNS -52.1, hold -0.164
+   * - ECO round 1
+     - -0.279
+     - stopped: ``[ERROR DRT-0352] Input route guides are congested.``
+
+The transmit store class was met after the global-route edits. The stores' read setup came back to 0.76 to 1.12 ns
+before the clock edits (r18: 0.50 ns), and the macro clock delays took the setup into all three stores' input pins,
+address and enable among them, to +0.110 to +0.119 ns in the second pass (``u_tx_store1``: -0.063 to +0.315 ns in
+the first). Its state on the routed layout was not read before the run stopped.
+
+The stage then lost 1.4 ns between the last setup repair, which read -0.197 ns, and its end. The worst path at the
+end and on the routed layout runs from ``rx_m12`` ``head_mask`` to ``u_rx_store2``'s write data, through an
+``sg13g2_nand4_1`` at (1641.6, 1311.7) um that drives 150 fF at 2.68 ns of slew. Its two loads stand 45 um and
+178 um away, so the route of that net is about four times as long as its pins need. The net lies in the receive
+column around ``rx_m12`` and ``rx_drop``, the same area where r17's first route overflowed, so we read it as a
+detour of global routing through congestion. ECO round 1 buffered that gate (2.58 ns at 3.10 ns of slew) and 29
+nets then broke the antenna rule. Its antenna loop stopped in detailed routing on congested guides, so r20 has no
+final database and no sign-off run.
+
+What is left open, and the next steps that follow from these runs:
+
+* The receive column is crowded. Both r18 and r20 lost 1 to 1.5 ns at the end of global route on nets there, where
+  the routes of the repaired placement detour. Less placement density or padding in that area, from the
+  placement stage, is the next flow change to try.
+* The ECO's antenna loop must survive congested guides, for example by routing the changed nets globally from the
+  start when detailed routing refuses the guides.
+* ECO round 1 now repairs capacitance as well (three ``rx_m12`` buffers in r18), which has not yet run inside a
+  whole flow.
+* Clock pins of the transmit staging groups reached 272 ps in r18 against 150 ps, and ECO round 2 kept no buffer
+  for one of their nets.

@@ -290,3 +290,13 @@ something are beside this file.
      -
      - 2.304
      - r19, in r18
+   * - the store words captured at the pins and zeroed after them, from a clean checkout
+     - framer fix, store select after the capture, drop candidate
+     - routed; ECO round 1 stopped in its antenna loop (DRT-0352, congested guides)
+     - -2.213 routed
+     - -52.1
+     - -0.164
+     - 0
+     -
+     - 2.302
+     - r20, in r18

@@ -26,10 +26,12 @@ loss of frame, so the ds3_hunt case now passes and is in the sign-off bench set.
 tributary a cycle later from registers. `tx_m12` selects the refill word of the visited store as an OR of the three
 stores' words, each passed by a select flop beside its store. r18 zeroed each word ahead of its capture flops, and
 those flops left the macro pins, which took the read slack that had closed the store address paths in r15. The RTL
-now captures straight from the pins again (commit 553e332, run r20, whose sign-off was not reached in this state of
-the records). The flow repairs slew to a flow-only target of 0.6 ns, and the ECO buffers overloaded gates on the
-extracted wires. Global route still ends about 1 ns worse than its last repair reads, where routes of the repaired
-placement detour (r18: a nand2_1 into 181 fF; r20: a nand4_1 into 150 fF for two loads 180 um apart).
+now captures straight from the pins again (commit 553e332). In run r20 that met the transmit store pins at global
+route, but the run stopped in ECO round 1, where detailed routing refused congested guides, so the RTL of this state
+has no final layout and no sign-off run. The flow repairs slew to a flow-only target of 0.6 ns, and the ECO buffers
+overloaded gates on the extracted wires. Global route still ends 1 to 1.5 ns worse than its last repair reads,
+where routes of the repaired placement detour in the crowded receive column (r18: a nand2_1 into 181 fF; r20: a
+nand4_1 into 150 fF for two loads 45 and 178 um away). The next steps are in `runs/r18_closure_runs.rst`.
 
 ## Targets and results
 

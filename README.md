@@ -8,7 +8,7 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of run r15: the pad ring with its bond pads, the two stacks of four macros at the south corners,
+The routed chip of run r18: the pad ring with its bond pads, the two stacks of four macros at the south corners,
 u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a

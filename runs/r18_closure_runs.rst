@@ -141,7 +141,38 @@ The sign-off command ran on r18's layout as part of ``make signoff``. Its failur
            u_core/u_tx_m12/g_ds2[14].g_ds1[0].bits_q[12]$_DFF_PN0_/CLK; 11 of 11381 pins over
 
 Hold, routing (now without the top layer), antenna, equivalence, crossings, RTL checks, LVS (25 of 25), IR drop,
-power, the gate-level runs (12 of 12), bench, coverage and mutants passed.
+power, the gate-level runs (12 of 12), bench, coverage and mutants passed. DRC passed in 3,652 s, and the sign-off
+run ended ``SIGNOFF FAIL lodicule_m13 (not signed off): 26 passed; failed: slack, clocks, electrical``. The
+project's own checks passed on r18's layout, routing layers among them (1,240,678 shapes, 0 nets off Metal1 to
+Metal5).
+
+.. list-table:: Sign-off figures by class
+   :header-rows: 1
+
+   * - class
+     - r15
+     - r18
+   * - setup, func slow
+     - +0.024 ns
+     - -0.307 ns, 6 of 24,444 endpoints
+   * - hold, worst scene
+     - +0.031 ns
+     - +0.029 ns
+   * - clock pin slew, typical
+     - 124.05 ps
+     - 272.04 ps, 11 of 11,381 pins
+   * - electrical
+     - pass
+     - 3 pins over 300 fF (326.7 fF)
+   * - DRC
+     - 0
+     - 0
+   * - LVS
+     - 25 of 25
+     - 25 of 25
+   * - IR drop
+     - 1.06%
+     - 1.06%
 
 * Setup is the transmit store class above.
 * The clock pins over 150 ps are registers of ``tx_m12``'s staging groups behind their clock gates. ECO round 2

@@ -9,7 +9,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use [get_lib_cells $dont_use]
 
-# Global placement, wirelength driven: the scan flow on this kit is known to run only with timing-driven mode off
+# Global placement, wirelength driven: the scan flow on this kit is known to run only with timing-driven mode off.
+# One site of padding beside every cell keeps the receive column routable. Without it r18 and r20 lost 1 to 1.5 ns
+# at the end of global route to detours there (r20: -1.721 ns); with it trial r21 ended that stage at -0.229 ns.
+set_placement_padding -global -left 1 -right 1
 global_placement -density $place_density -skip_io
 
 # Ties next to their loads, then the chains along the placement

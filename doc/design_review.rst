@@ -188,7 +188,7 @@ testbench build does not enable them.
        ``+test=vectors +cases=ds3_lof``: DS3 1 loses frame after every DS2 has framed, and the DS2 status and F-bit
        counters of DS3 0 and 2 are read at the end.
 
-Rows C1 to C6 come from the layouts of r15 to r20 and from the reference model, after RTL freeze. Each RTL change
+Rows C1 to C7 come from the layouts of r15 to r21 and from the reference model, after RTL freeze. Each RTL change
 among them has the failing case in its row as its reason.
 
 .. list-table::
@@ -253,6 +253,13 @@ among them has the failing case in its row as its reason.
      - The copy, its cases and its CI step are taken out. The diode beside each macro input and each gate that a
        macro drives stays, because the macro abstracts carry no antenna data.
      - The antenna check of the sign-off command.
+   * - C7
+     - r18 and r20 lost 1 to 1.5 ns between the last setup repair of global route and its end, on nets whose routes
+       detour in the receive column around ``rx_m12`` and ``rx_drop`` (r20: a nand4_1 into 150 fF for two loads 45
+       and 178 um away, -1.721 ns). r20's ECO then stopped on congested guides.
+     - high
+     - One site of placement padding beside every cell.
+     - Trial r21 at global route: -0.229 ns (TNS -2.7) against r20's -1.721 ns (TNS -42.3). No final layout yet.
 
 Two smaller points were taken into the plan without a row: the scan flop count is about 10,000 (eight chains of
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the

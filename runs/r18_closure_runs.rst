@@ -1,4 +1,4 @@
-Runs r17 to r20: the framer fix, the transmit store select and the drop candidate through the flow
+Runs r17 to r21: the framer fix, the transmit store select and the drop candidate through the flow
 ==================================================================================================
 
 r16 showed that r15's setup closure did not survive a small change, and its record named the path that broke. These
@@ -237,11 +237,45 @@ detour of global routing through congestion. ECO round 1 buffered that gate (2.5
 nets then broke the antenna rule. Its antenna loop stopped in detailed routing on congested guides, so r20 has no
 final database and no sign-off run.
 
+r21: placement padding
+----------------------
+
+r21 tried two placement changes on r20's RTL and flow, each from a fresh build folder and judged at global route.
+``global_placement -routability_driven`` left the placement as it was (the placed paths were the same as r20's, and
+the clock tree stage read -1.005 ns as in r20), so that run was stopped at the repair stage. One site of padding
+beside every cell (``set_placement_padding -global -left 1 -right 1`` ahead of global placement) spread the cells a
+little further down the central column, and global route then ended where its repairs had left it:
+
+.. list-table:: Global route at the slow corner in func mode, in ns
+   :header-rows: 1
+
+   * - stage
+     - r20
+     - r21 (padding)
+   * - clock tree
+     - -1.005, TNS -125.4
+     - -1.193, TNS -130.2
+   * - repair after the tree
+     - -0.366, TNS -6.2, 665 hold cells
+     - -0.341, TNS -6.2, 683 hold cells
+   * - global route, first repair
+     - -0.240, TNS -12.1
+     - -0.258, TNS -14.4
+   * - global route, after the edits
+     - -0.326, TNS -12.0
+     - -0.329, TNS -10.7
+   * - global route, end
+     - -1.721, TNS -42.3
+     - -0.229, TNS -2.7, hold -0.039
+
+The worst paths at r21's global route are the counter RAM's write data (-0.229 ns) and ``rx_m12`` into
+``u_rx_store2`` (-0.178 ns), with no detoured net among them. The padding is now in ``flow/place.tcl``. r21 went on
+to detailed routing and the ECO after these records were written, and its result is not in them.
+
 What is left open, and the next steps that follow from these runs:
 
-* The receive column is crowded. Both r18 and r20 lost 1 to 1.5 ns at the end of global route on nets there, where
-  the routes of the repaired placement detour. Less placement density or padding in that area, from the
-  placement stage, is the next flow change to try.
+* r21 has to reach a final layout and a whole sign-off run, with the aim of a routed database within -0.15 ns
+  before the ECO.
 * The ECO's antenna loop must survive congested guides, for example by routing the changed nets globally from the
   start when detailed routing refuses the guides.
 * ECO round 1 now repairs capacitance as well (three ``rx_m12`` buffers in r18), which has not yet run inside a

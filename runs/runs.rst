@@ -300,3 +300,23 @@ something are beside this file.
      -
      - 2.302
      - r20, in r18
+   * - trial: routability-driven global placement on r20's RTL
+     - framer fix, store select after the capture, drop candidate
+     - repair after the tree (placement unchanged from r20, stopped)
+     - -1.005 tree
+     - -125.4
+     -
+     -
+     -
+     -
+     - r21, in r18
+   * - trial: one site of placement padding on r20's RTL
+     - framer fix, store select after the capture, drop candidate
+     - global route
+     - -0.229
+     - -2.7
+     - -0.039
+     - 0
+     -
+     -
+     - r21, in r18

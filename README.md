@@ -29,9 +29,11 @@ those flops left the macro pins, which took the read slack that had closed the s
 now captures straight from the pins again (commit 553e332). In run r20 that met the transmit store pins at global
 route, but the run stopped in ECO round 1, where detailed routing refused congested guides, so the RTL of this state
 has no final layout and no sign-off run. The flow repairs slew to a flow-only target of 0.6 ns, and the ECO buffers
-overloaded gates on the extracted wires. Global route still ends 1 to 1.5 ns worse than its last repair reads,
-where routes of the repaired placement detour in the crowded receive column (r18: a nand2_1 into 181 fF; r20: a
-nand4_1 into 150 fF for two loads 45 and 178 um away). The next steps are in `runs/r18_closure_runs.rst`.
+overloaded gates on the extracted wires. In r18 and r20 global route ended 1 to 1.5 ns worse than its last repair
+read, where routes of the repaired placement detour in the crowded receive column (r20: a nand4_1 into 150 fF for
+two loads 45 and 178 um away). With one site of placement padding beside every cell, trial r21 ended global route
+at -0.229 ns (TNS -2.7) against r20's -1.721 ns, and the padding is now in the flow. r21 has no final layout in
+these records. The next steps are in `runs/r18_closure_runs.rst`.
 
 ## Targets and results
 

@@ -259,7 +259,8 @@ among them has the failing case in its row as its reason.
        and 178 um away, -1.721 ns). r20's ECO then stopped on congested guides.
      - high
      - One site of placement padding beside every cell.
-     - Trial r21 at global route: -0.229 ns (TNS -2.7) against r20's -1.721 ns (TNS -42.3). No final layout yet.
+     - Trial r21: -0.229 ns (TNS -2.7) at global route against r20's -1.721 ns (TNS -42.3), -0.550 ns routed. Its
+       ECO stopped on congested guides, so there is no final layout yet.
 
 Two smaller points were taken into the plan without a row: the scan flop count is about 10,000 (eight chains of
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the

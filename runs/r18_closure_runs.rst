@@ -269,15 +269,19 @@ little further down the central column, and global route then ended where its re
      - -0.229, TNS -2.7, hold -0.039
 
 The worst paths at r21's global route are the counter RAM's write data (-0.229 ns) and ``rx_m12`` into
-``u_rx_store2`` (-0.178 ns), with no detoured net among them. The padding is now in ``flow/place.tcl``. r21 went on
-to detailed routing and the ECO after these records were written, and its result is not in them.
+``u_rx_store2`` (-0.178 ns), with no detoured net among them. The padding is now in ``flow/place.tcl``.
+
+r21 then went on with ``make signoff``. The routed layout read -0.550 ns (TNS -5.9, hold -0.247 ns) on the
+extraction, against r18's -1.122 ns (TNS -33.2) and r20's -2.213 ns (TNS -52.1). ECO round 1 changed 138 cells and
+rerouted 2,453 nets, 30 nets then broke the antenna rule, and its antenna loop stopped as r20's did:
+``[ERROR DRT-0352] Input route guides are congested.`` So r21 has no final database either.
 
 What is left open, and the next steps that follow from these runs:
 
-* r21 has to reach a final layout and a whole sign-off run, with the aim of a routed database within -0.15 ns
-  before the ECO.
 * The ECO's antenna loop must survive congested guides, for example by routing the changed nets globally from the
-  start when detailed routing refuses the guides.
+  start when detailed routing refuses the guides. It stopped both r20 and r21, so no layout with the present RTL
+  and flow has reached the sign-off command.
+* The routed database before the ECO is still short of the aim of -0.15 ns (r21: -0.550 ns).
 * ECO round 1 now repairs capacitance as well (three ``rx_m12`` buffers in r18), which has not yet run inside a
   whole flow.
 * Clock pins of the transmit staging groups reached 272 ps in r18 against 150 ps, and ECO round 2 kept no buffer

@@ -312,11 +312,11 @@ something are beside this file.
      - r21, in r18
    * - trial: one site of placement padding on r20's RTL
      - framer fix, store select after the capture, drop candidate
-     - global route
-     - -0.229
-     - -2.7
-     - -0.039
+     - routed (-0.229 at global route); ECO round 1 stopped in its antenna loop (DRT-0352, congested guides)
+     - -0.550
+     - -5.9
+     - -0.247
      - 0
      -
-     -
+     - 2.303
      - r21, in r18

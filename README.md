@@ -32,8 +32,10 @@ has no final layout and no sign-off run. The flow repairs slew to a flow-only ta
 overloaded gates on the extracted wires. In r18 and r20 global route ended 1 to 1.5 ns worse than its last repair
 read, where routes of the repaired placement detour in the crowded receive column (r20: a nand4_1 into 150 fF for
 two loads 45 and 178 um away). With one site of placement padding beside every cell, trial r21 ended global route
-at -0.229 ns (TNS -2.7) against r20's -1.721 ns, and the padding is now in the flow. r21 has no final layout in
-these records. The next steps are in `runs/r18_closure_runs.rst`.
+at -0.229 ns (TNS -2.7) against r20's -1.721 ns and read -0.550 ns routed, and the padding is now in the flow.
+Like r20, r21 stopped in ECO round 1, where detailed routing refused the congested guides of its antenna loop, so
+no layout of the present RTL and flow has reached the sign-off command. The next steps are in
+`runs/r18_closure_runs.rst`.
 
 ## Targets and results
 

@@ -23,7 +23,7 @@ model-test:
 model-cases-check:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --out build/model/cases
-	diff -r -x routing_layers tests/cases build/model/cases
+	diff -r -x routing_layers -x pad_list tests/cases build/model/cases
 
 # Documents build without a message
 docs:
@@ -37,6 +37,7 @@ bench:
 include flow/flow.mk
 include flow/backend.mk
 -include flow/own_checks.mk
+include flow/pad_list.mk
 
 # Early constraint check on the placed database
 early: place

@@ -60,6 +60,23 @@ foreach net [$block getNets] { dict set before_nets [$net getName] [net_pins $ne
 set touched {}
 set fixes 0
 
+# Nets under a marker of the router's check are routed again with the edited nets. The detailed router of r21
+# ended with no violations, and the check on its result then found a Metal2 min-width marker on u_core/net7714.
+set marker_report $report_dir/eco${round_suffix}_drc_before.rpt
+drt::check_drc -output_file $marker_report
+set marker_nets {}
+set file [open $marker_report]
+foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} { lappend marker_nets $name }
+    }
+}
+close $file
+set marker_nets [lsort -unique $marker_nets]
+lappend touched {*}$marker_nets
+puts "ECO: [llength $marker_nets] nets under router markers: $marker_nets"
+
 proc touch_pin {pin} {
     set net [[sta::find_pin $pin] net]
     if {$net ne "NULL"} { lappend ::touched [sta::get_full_name $net] }
@@ -257,11 +274,56 @@ foreach name $touched {
 puts "ECO: $changed_insts cells new, moved or resized, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-detailed_route -output_drc $report_dir/eco${round_suffix}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
 # Antennas on the new wires: diodes where the ratio is broken, then the router again. Where the diodes take a net
 # over the fanout limit, a buffer takes its farthest gates, and its nets are routed in the same way.
-proc route_changes {} {
+#
+# Guides over capacity carry a congested mark, and detailed_route stops on the first one (DRT-0352), as it stopped
+# round 1 of r20 and r21 after the incremental global route inside repair_antennas. We write the marked guides again
+# unmarked, with the same boxes, so that the detailed router works out the small overflow. Its markers and the
+# sign-off DRC judge the result.
+set congested_guides 0
+set congested_nets 0
+proc release_congested_guides {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $::report_dir/eco${::round_suffix}_congested_guides.txt a]
+    set count 0
+    set nets 0
+    foreach net [$block getNets] {
+        set guides {}
+        set marked 0
+        foreach guide [$net getGuides] {
+            set congested [$guide isCongested]
+            if {$congested} { incr marked }
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+                [$guide isConnectedToTerm] $congested]
+        }
+        if {!$marked} continue
+        incr nets
+        incr count $marked
+        $net clearGuides
+        foreach item $guides {
+            lassign $item layer via_layer box jumper term congested
+            set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+            if {$congested} {
+                puts $file [format "%s %s %s (%.2f %.2f) (%.2f %.2f)" $stage [$net getName] [$layer getName] \
+                    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+    close $file
+    incr ::congested_guides $count
+    incr ::congested_nets $nets
+    puts "ECO: $count congested guides on $nets nets released after $stage"
+    return $count
+}
+close [open $report_dir/eco${round_suffix}_congested_guides.txt w]
+proc route_changes {stage} {
+    release_congested_guides $stage
     detailed_route -output_drc $::report_dir/eco${::round_suffix}_drc.rpt -droute_end_iter $::droute_iterations -verbose 1
 }
 proc split_fanout {} {
@@ -291,16 +353,17 @@ proc split_fanout {} {
         }
     }
     global_route -end_incremental -allow_congestion
-    route_changes
+    route_changes "the fanout split"
     return $splits
 }
+route_changes "the reroute of the edited nets"
 set rounds 0
 set fanout_buffers 0
 while {$rounds < 3} {
     set antennas [check_antennas]
     if {$antennas} {
         repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-        route_changes
+        route_changes "antenna repair [expr {$rounds + 1}]"
     }
     set splits [split_fanout]
     incr fanout_buffers $splits
@@ -331,7 +394,10 @@ puts $file "fixes_listed $fixes"
 puts $file "cells_changed $changed_insts"
 puts $file "nets_rerouted $rerouted"
 puts $file "antenna_rounds $rounds"
+puts $file "marker_nets_rerouted [llength $marker_nets]"
 puts $file "fanout_buffers $fanout_buffers"
+puts $file "congested_guides_released $congested_guides"
+puts $file "congested_nets_released $congested_nets"
 puts $file "nets_over_fanout_limit $fanout_over"
 puts $file "router_violations $markers"
 puts $file [format "design_area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]

@@ -32,6 +32,11 @@ set eco_skew_aim 0.05
 # read 0.184 to 0.192 ns slow, since the two corners' ratio ran from 0.58 to 0.72 over r12's slowest pins.
 set eco_sink_slew 0.140
 set eco_sink_buffer sg13g2_buf_2
+# Pins of one net that share a buffer lie within this Manhattan distance (um) of the group's first pin. r18 put one
+# buffer at the centre of four pins of the staging clock g_ds2[14].g_ds1[0].load_clk, three near (900 to 1022,
+# 1246) and one at (645, 1480): the buffer's net ran 118 fF of wire to the far pin, which sign-off read at 272 ps
+# against 150 ps. Each group of near pins now gets a buffer of its own.
+set eco_sink_reach 50.0
 
 # The typical corner in func mode, on the nominal extraction (scene func_typ, which flow/eco.tcl defines in round 2)
 array set eco_typ_keys {-scenes func_typ}
@@ -204,10 +209,34 @@ dict for {net members} $skew_groups {
     if {![llength $pins]} continue
     eco_clock_group skew $net $pins $insts $ends $eco_skew_cells
 }
+# Groups of pins within eco_sink_reach of the group's first pin, the pins taken in name order
+proc eco_near_groups {pins} {
+    set located {}
+    foreach pin $pins { lappend located [list $pin {*}[eco_pin_centre [list $pin]]] }
+    set groups {}
+    while {[llength $located]} {
+        lassign [lindex $located 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach item $located {
+            lassign $item pin x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $::eco_sink_reach} {
+                lappend group $pin
+            } else {
+                lappend rest $item
+            }
+        }
+        lappend groups $group
+        set located $rest
+    }
+    return $groups
+}
 dict for {net members} $slew_groups {
-    set insts [lsort -unique [lmap item $members {lindex $item 0}]]
     set pins [lsort -unique [lmap item $members {lindex $item 1}]]
-    eco_clock_group slew $net $pins $insts {} [list $eco_sink_buffer]
+    foreach group [eco_near_groups $pins] {
+        set insts [lsort -unique [lmap pin $group {get_full_name [get_cells -of_objects [get_pins $pin]]}]]
+        eco_clock_group slew $net $group $insts {} [list $eco_sink_buffer]
+    }
 }
 
 set file [open $report_dir/eco_clock.txt w]

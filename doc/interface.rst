@@ -13,7 +13,7 @@ Pins
 The ring holds 65 signal pads, all 3.3 V IHP I/O cells. Input budgets give the latest and earliest time at which the
 external device changes the signal after the named clock edge at the pad. Output budgets give the setup time that the
 receiving device needs before its next sampling edge, so the chip must have the output valid that long before the
-edge. Every output is an ``sg13g2_IOPadOut16mA`` and drives 10 pF, about 4.2 ns from the core to the pad at the slow
+edge. Every output is an ``sg13g2_IOPadOut16mA`` and drives 10 pF, about 4.6 ns from the core to the pad at the slow
 corner (the specification, Output pads, explains why the load may exceed the pad's Liberty max_capacitance).
 
 .. list-table::

@@ -1,0 +1,514 @@
+Lodicule-M13 integration notes
+==============================
+
+Lodicule-M13 is a triple DS3 M13 multiplexer-demultiplexer with STS-1 mappers, built as one flat chip on IHP SG13G2.
+On the board it sits between a SONET framer on the byte-wide STS-3 telecom bus and the DS1 line devices on two
+byte-wide tributary buses, and a host configures it over SPI. The die is 2,661.12 um square and carries 79 pads: 65
+signal pads, all 3.3 V I/O cells, four core supply pairs and three pad-ring supply pairs. The board supplies three
+clocks, and the tester reaches eight scan chains and a memory BIST controller. These notes give what the board and the
+test program must provide and what the chip was timed against. The ports and registers are specified in the interface
+document, and the design in the specification.
+
+Pads and supplies
+-----------------
+
+The pads are numbered clockwise as seen from above, starting at the west end of the north edge. Each pad carries a
+70 x 70 um bond pad (``bondpad_70x70``) on its outer side, and the pad list gives the centre of each bond pad.
+
+.. list-table:: Pads by edge, in clockwise order
+   :header-rows: 1
+   :widths: 8 10 70 12
+
+   * - Edge
+     - Pads
+     - Order
+     - Pitch
+   * - north
+     - 1 to 24
+     - ``sts_add_data[0]`` to ``sts_add_data[7]``, ``sts_add_par``, ``sts_add_spe``, ``sts_add_c1j1``, VDD, VSS,
+       ``sts_drop_c1j1``, ``sts_drop_spe``, ``sts_drop_par``, ``sts_drop_data[0]`` to ``sts_drop_data[7]``
+     - 84 um
+   * - east
+     - 25 to 44
+     - ``ds1_drop_trib[6]`` to ``ds1_drop_trib[0]``, ``ds1_drop_valid``, VSS, VDD, ``ds1_drop_data[7]`` to
+       ``ds1_drop_data[0]``, IOVDD, IOVSS
+     - 100 um
+   * - south
+     - 45 to 64
+     - ``ds1_add_trib[6]`` to ``ds1_add_trib[0]``, ``ds1_add_valid``, VSS, VDD, ``ds1_add_data[7]`` to
+       ``ds1_add_data[0]``, IOVDD, IOVSS
+     - 100 um
+   * - west
+     - 65 to 79
+     - IOVSS, IOVDD, ``test_mode``, ``scan_en``, ``irq_n``, ``tb_rst_n``, ``rst_n``, VDD, VSS, ``clk_core``,
+       ``clk_tb``, ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``
+     - 131 um
+
+The inputs are ``sg13g2_IOPadIn`` cells and the outputs ``sg13g2_IOPadOut16mA`` cells. The output cell has no
+enable, so no output can be tristated or share a wired-OR line. This holds for ``irq_n`` as well.
+
+.. list-table:: Supplies
+   :header-rows: 1
+   :widths: 18 8 30 26 18
+
+   * - Supply
+     - Pairs
+     - Pad cells
+     - Place
+     - Voltage
+   * - Core, VDD and VSS
+     - 4
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - one pair near the middle of each edge
+     - 1.2 V, timed from 1.08 to 1.32 V
+   * - Pad ring, IOVDD and IOVSS
+     - 3
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - south ends of the east and west edges, west end of the south edge
+     - 3.3 V, timed from 3.0 to 3.6 V
+
+The core pads feed a ring on TopMetal1 and TopMetal2 around the core and a mesh over it. The pad-ring supplies run
+through the abutted pad cells and do not touch the core grid. The north edge has no pad-ring pair, so its nine
+outputs draw on the ring fed from the other three edges. All four core pairs must be bonded and supplied, because
+the grid was designed and analysed with current entering at all four.
+
+We size the supply for the specification's peak workload, in which every tributary is loaded both ways with PRBS
+payload while every receive framer hunts. The testbench's sustained workload is that case, and its power and the
+static IR drop that it causes on the core rails are given in `Measured figures`_. The specification allows 2% per
+rail at 1.25 times that power, and since static drop scales with current, the analysis holds it to 1.6% at the
+workload's power. It feeds VDD and VSS as ideal sources at the four core supply pads and leaves out the current of
+the pads themselves, so the drop of the board's supply network comes on top of it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 30 30
+
+   * - SDC clock
+     - Pad
+     - Rate
+     - Source
+     - Clocks
+   * - ``clk_core``
+     - ``clk_core``
+     - 134.208 MHz (7.4511 ns)
+     - board oscillator, three times the DS3 rate
+     - the core, and with it the transmit DS3 timing
+   * - ``clk_tb``
+     - ``clk_tb``
+     - 19.44 MHz (51.4403 ns)
+     - SONET reference of the telecom bus, asynchronous to ``clk_core``
+     - the telecom bus and both DS1 buses
+   * - ``clk_spi``
+     - ``spi_sclk``
+     - up to 20 MHz (50 ns)
+     - SPI host, mode 0, idle low, may stop between frames
+     - the SPI slave
+   * - ``clk_shift``
+     - ``clk_core``
+     - 25 MHz (40 ns)
+     - tester, in test mode only
+     - every flop, through the test clock multiplexers
+
+The constraints assume the following of the sources:
+
+* Each clock has 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty. There is no separate jitter term, so
+  the source's cycle-to-cycle jitter must fit in that uncertainty together with the other margins.
+* Each clock is an ideal square wave with a 50% duty cycle, and the port budgets count from the clock's edge at the
+  chip's pad. There is no source latency.
+* Each input, the clocks included, is driven as if by an ``sg13g2_buf_4`` at the pad. The edge that this gives at
+  the clock pads is in `Measured figures`_. A board clock with slower edges has not been analysed.
+* Cells and wires carry 5% on-chip variation, early and late, and the clock trees are propagated.
+
+The three functional clocks need no phase or frequency relation for timing. Each crossing between them passes a
+two-flop synchronizer or a Gray-coded FIFO, and the constraints bound those paths at 7.0 ns. The function does
+depend on one relation. The mapper follows an add bus from 536 ppm fast to 1,073 ppm slow against the DS3 rate that
+``clk_core`` sets, so the oscillator and the SONET reference must stay within that range of each other. A bus outside
+that range is not followed, and on a slow bus the mapper discards DS3 bits and counts them (counters 60 to 62).
+
+The SPI inputs are launched on the falling SCLK edge and sampled on the next rising one, so their budget lies in the
+low phase of SCLK. At 20 MHz and 50% duty that phase is 25 ns, and any shortening of it comes straight off the SPI
+input setup slack. ``clk_core`` is far less sensitive to its duty cycle, because its narrowest pulse at a register
+still has the pulse-width margin given in `Measured figures`_.
+
+Board timing
+------------
+
+The telecom bus and both DS1 buses are system-synchronous to ``clk_tb``. Each budget counts from the clock edge at
+the chip's pad, so the skew of the board's clock tree between the chip and the other bus device, that device's
+clock-to-output time or setup time, and the flight time must all fit inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 36
+
+   * - Interface
+     - Pads
+     - Edge
+     - Budget (func mode)
+   * - Bus inputs
+     - ``sts_add_spe``, ``sts_add_c1j1``, ``sts_drop_*``, ``ds1_add_*``
+     - ``clk_tb`` rising
+     - valid at most 22 ns after the edge, held at least 2 ns after it
+   * - Bus outputs
+     - ``sts_add_data[7:0]``, ``sts_add_par``, ``ds1_drop_*``
+     - ``clk_tb`` rising
+     - valid 20 ns before the next rising edge into 10 pF, held until that edge
+   * - SPI inputs
+     - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` falling
+     - valid at most 20 ns after the falling edge, with hold checked at 0 ns after the rising edge
+   * - MISO
+     - ``spi_miso``
+     - ``spi_sclk`` rising
+     - valid 24 ns before the next rising edge into 10 pF, held until that edge
+   * - Interrupt
+     - ``irq_n``
+     - none
+     - a level, at most 20 ns from its register to the pad, into 10 pF
+   * - Resets and test
+     - ``rst_n``, ``tb_rst_n``, ``test_mode``, ``scan_en``
+     - none
+     - asynchronous or static
+
+The slack of each interface at the three corners, and the window that it leaves at the pads, are in
+`Measured figures`_. Paths from ``ds1_add_data`` into the scan inputs of the chain heads are left out there, because
+func mode bounds them at 40 ns and they carry nothing while ``scan_en`` is low.
+
+The outputs were timed into 10 pF, the specification's board load. That is more than the 2.1 pF max_capacitance of
+the output pad's Liberty, which is a bound of its characterization, while its delay tables reach 15 pF (specification,
+Output pads). A board load above 10 pF has not been analysed.
+
+In mode 0 the first bit of a frame has no falling edge ahead of it. The host must therefore assert ``spi_cs_n`` and
+drive the first MOSI bit at least 5 ns before the first rising SCLK edge at 20 MHz, which is what the 20 ns budget
+leaves of the half period. The falling edge of ``spi_cs_n`` releases the slave's bit counter, so it is timed as a
+recovery check against the rising edge with the same budget. ``spi_cs_n`` stays high for at least one SCLK period
+between frames, and SCLK above 20 MHz is not supported.
+
+Reset and start-up
+------------------
+
+Both reset pads are asynchronous and active low. A reset asserts at once and is released through a two-flop
+synchronizer in each clock domain that it reaches, so its minimum length is three periods of the slowest clock behind
+it. The soft resets are bits of SOFT_RESET (0x0001). What each output drives during each reset is listed in the
+interface document (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 26 44
+
+   * - Reset
+     - Minimum asserted
+     - Condition
+     - First access after release
+   * - ``rst_n``
+     - 154.3 ns (3 ``clk_tb`` periods)
+     - ``clk_core`` and ``clk_tb`` running, and ``spi_cs_n`` high when it rises
+     - SPI frames at once. Counter reads return 0 until the zero sweep ends, 1.93 us after the rise. The DS1 add bus
+       takes all bytes from 2.2 us after the rise, and the telecom bus from its first C1 pulse.
+   * - ``tb_rst_n``
+     - 154.3 ns
+     - ``clk_tb`` running
+     - The buses accept transfers 8 ``clk_tb`` cycles (411.5 ns) after the rise. SPI and ``irq_n`` are not affected.
+   * - TX_RESET (bit 0)
+     - always met, since the bit stays set for at least one SPI write frame (2.4 us)
+     - none
+     - The DS1 add bus takes all bytes from 2.2 us after the write of 0 reaches the core, which is at most 30 ns
+       after SCLK edge 48.
+   * - RX_RESET (bit 1)
+     - always met, as for TX_RESET
+     - none
+     - The receive datapath runs 258 core cycles (1.92 us) after the write of 0 reaches the core, or up to 512
+       cycles when another release restarts the sweep.
+
+A board brings the chip up as follows:
+
+#. Apply both supplies with ``test_mode`` and ``scan_en`` at 0, ``spi_cs_n`` high and ``rst_n`` low, and start
+   ``clk_core`` and ``clk_tb``.
+#. Hold ``rst_n`` low for its minimum length with both clocks running, then release it. ``tb_rst_n`` may stay high,
+   because ``rst_n`` resets the telecom bus domain too.
+#. Read ID (0x0000), which returns 0x4D130100.
+#. Write the transmit controls (TX_DS3_CTRL, TX_J1) and set TB_CONFIG.STS_ADD_EN, which leaves reset with all three
+   STS-1s off the add bus.
+#. Start the DS1 add bus once it accepts bytes (table above) and send C1 pulses on the telecom bus.
+#. Clear INT_STATUS0 and INT_STATUS1, which hold the LOF bits set at reset, and unmask the interrupts that software
+   uses. All interrupts are masked after reset.
+
+The receive side needs time to frame. In the top-level testbench the traffic was up 0.7 to 1.2 ms after any reset,
+DS3 framing and DS1 lock included, so a test program should wait at least that long before it judges traffic.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 28 32
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - Functional
+     - 0
+     - 0
+     - ``clk_core``, ``clk_tb``, ``spi_sclk``
+     - operation and MBIST
+   * - Scan shift
+     - 1
+     - 1
+     - ``clk_core`` at 25 MHz
+     - loading and unloading the scan chains
+
+On a system board both test pins are tied to 0. In test mode a clock multiplexer at each root replaces ``clk_tb``
+and ``spi_sclk`` with ``clk_core``, the clock gates are held open, and ``rst_n`` drives every asynchronous reset
+through a bypass multiplexer. During shift the tester holds ``rst_n`` high and the other inputs static. The shift
+simulation of the final netlist holds ``clk_tb`` and ``spi_sclk`` at 0 and ``spi_cs_n``, ``rst_n`` and ``tb_rst_n``
+at 1.
+
+Chain k (k = 0 to 7) enters at ``ds1_add_data[k]`` and leaves at ``ds1_drop_data[k]`` through its test output
+multiplexer. The chain lengths are in `Measured figures`_. Shift mode times the scan pads against the rising edge of
+``clk_core``. Scan-in data may change up to 20 ns after the edge and must be held 2 ns, and scan-out data must be
+valid 20 ns before the next edge. A bit that enters a chain at one rising edge reaches the scan output as many edges
+later as the chain has flops, so a load takes as many shift cycles as the longest chain has flops. The two lockup
+latches of chain 7 add no cycle.
+
+MBIST runs March C- with a solid background on all ten macros, port A of each and then port B of the nine two-port
+macros. It runs in functional mode at the full ``clk_core`` rate, and the test program drives it over SPI:
+
+#. Write 0x00000003 to SOFT_RESET (0x0001), which holds both datapaths in reset. START is ignored otherwise.
+#. Write 0x00000001 to MBIST_CTRL (0x0008). BUSY (bit 8) reads 1 from the second core cycle after the write lands.
+#. Wait 5,135 core cycles (38.3 us), or poll MBIST_CTRL until DONE (bit 9) is 1 and BUSY is 0.
+#. Read MBIST_FAIL (0x0009). Bits 18:0 are one sticky fail bit per macro port, in the order given in the interface
+   document (Global registers), and a good part reads 0.
+#. Write 0 to SOFT_RESET. The state macros are swept again and the datapaths leave reset as after a soft reset.
+
+A run overwrites all ten macros and ends with all words at zero, so the counters read 0 afterwards. The fail bits are
+cleared by an accepted START and by ``rst_n``. The other registers work normally during a run, and a counter read
+returns 0. The solid background finds stuck-at, transition and most coupling faults between words, but not a short
+between adjacent bit lines of one word.
+
+Process monitor keep-out
+------------------------
+
+A keep-out at the core's northeast corner holds the fab's process monitor. The specification asks for 150 by 150 um,
+and the floorplan rounds it out to whole sites and rows, so it is 150.24 by 151.20 um. It runs from
+(2,148.00, 2,147.04) to (2,298.24, 2,298.24) um in die coordinates, with the origin at the die's south-west corner.
+That puts it 362.88 um from the die's north and east edges, inside the core and clear of the pad ring. It carries a
+hard placement blockage and obstructions on Metal1 to TopMetal2, so no cell, signal wire, grid strap or density fill
+enters it. The nearest design objects are ``u_rx_hunt3``, one 10 um halo to the west, and the rows of cells below
+it.
+
+Measured figures
+----------------
+
+Every figure in this section comes from run r18 (commit c806439), the most recent complete sign-off run, on its final
+layout with the extracted parasitics of each corner. The release run will replace them. The port figures are the
+worst of each interface in func mode, taken from the endpoint lists of the sign-off timing run and checked in an
+OpenSTA session on the same netlist, Liberty, parasitics and ``constraints/func.sdc``. The shift figures come from
+the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C) corners.
+
+.. list-table:: Power, IR drop and layout
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Measured
+   * - Power on the sustained workload (typical corner, func mode)
+     - 117.0 mW
+   * - Core cells and macros, fed from VDD
+     - 108.0 mW, about 90 mA at 1.2 V
+   * - Pad cells
+     - 8.9 mW
+   * - Power by group
+     - registers 41.1 mW, clock tree 38.7 mW, macros 17.2 mW, logic 11.0 mW, pads 8.9 mW, leakage 0.03 mW
+   * - Static IR drop, VDD
+     - 1.06% (12.7 mV) at (1,500.94, 1,795.05) um
+   * - Static IR drop, VSS
+     - 0.97% (11.7 mV) at (1,919.28, 1,247.01) um
+   * - Decap between the core rails
+     - 318.1 pF in 9,954 cells
+   * - Keep-out in the final GDS
+     - no shape on any layer inside it except the die boundary markers
+
+.. list-table:: Clocks at the pads and port registers
+   :header-rows: 1
+   :widths: 49 17 17 17
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Transition at the clock pads (``sg13g2_buf_4`` driver)
+     - 0.308
+     - 0.187
+     - 0.128
+   * - ``clk_tb`` mean arrival at the bus port registers
+     - 3.025
+     - 1.884
+     - 1.238
+   * - ``clk_tb`` skew across the bus port registers
+     - 0.266
+     - 0.189
+     - 0.142
+   * - ``clk_spi`` mean arrival at the SPI port registers
+     - 1.345
+     - 0.845
+     - 0.549
+   * - ``clk_spi`` skew across the SPI port registers
+     - 0.010
+     - 0.008
+     - 0.007
+   * - Narrowest pulse-width slack at a register (``clk_core``)
+     - 2.517
+     - 2.942
+     - 3.156
+
+.. list-table:: Port slack in func mode
+   :header-rows: 1
+   :widths: 14 14 12 12 12 36
+
+   * - Interface
+     - Check
+     - Slow
+     - Typical
+     - Fast
+     - Worst pad
+   * - Bus inputs
+     - setup
+     - 27.979
+     - 28.492
+     - 28.765
+     - ``ds1_add_data[3]``
+   * - Bus inputs
+     - hold
+     - 0.706
+     - 1.159
+     - 1.417
+     - ``ds1_add_trib[5]`` (slow), ``ds1_add_trib[0]``
+   * - Bus outputs
+     - setup
+     - 21.671
+     - 25.337
+     - 27.238
+     - ``ds1_drop_data[1]``
+   * - Bus outputs
+     - hold
+     - 7.097
+     - 4.151
+     - 2.718
+     - ``ds1_drop_valid``
+   * - SPI inputs
+     - setup
+     - 2.541
+     - 3.425
+     - 3.904
+     - ``spi_mosi``
+   * - SPI inputs
+     - recovery
+     - 3.019
+     - 3.713
+     - 4.115
+     - ``spi_cs_n``
+   * - SPI inputs
+     - hold
+     - 0.329
+     - 0.168
+     - 0.094
+     - ``spi_mosi``
+   * - SPI inputs
+     - removal
+     - 0.351
+     - 0.177
+     - 0.086
+     - ``spi_cs_n``
+   * - MISO
+     - setup
+     - 18.990
+     - 21.618
+     - 22.927
+     - ``spi_miso``
+   * - MISO
+     - hold
+     - 5.825
+     - 3.363
+     - 2.193
+     - ``spi_miso``
+   * - Interrupt
+     - 20 ns bound
+     - 14.466
+     - 16.625
+     - 17.665
+     - ``irq_n``
+   * - Output pad into 10 pF
+     - delay, transition
+     - 4.626, 3.749
+     - 2.815, 2.446
+     - 1.971, 1.730
+     - ``ds1_drop_data[1]`` (rising, 10% to 90%)
+
+.. list-table:: Windows at the pads, worst corner
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Interface
+     - Window
+   * - Bus inputs
+     - The chip takes data that changes up to 49.98 ns after the rising ``clk_tb`` edge and needs it held 1.29 ns
+       after the edge (both slow).
+   * - Bus outputs
+     - Valid at most 9.55 ns after the rising ``clk_tb`` edge (slow), unchanged until 2.77 ns after it (fast).
+   * - SPI inputs
+     - MOSI and CS_N may change up to 22.54 ns after the falling SCLK edge (slow). The chip needs no hold after the
+       rising edge.
+   * - MISO
+     - Valid at most 6.79 ns after the rising SCLK edge (slow), unchanged until 2.24 ns after it (fast).
+
+.. list-table:: Scan and MBIST
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Measured
+   * - Chains 0 to 6
+     - 1,423 flops each
+   * - Chain 7
+     - 1,418 flops and 2 lockup latches (core to ``clk_tb``, ``clk_tb`` to SPI)
+   * - Scan flops in chains
+     - 11,379 of 11,379
+   * - Shift simulation of the final netlist at 25 MHz
+     - 256 bits through every chain, pass
+   * - Scan-in slack, setup and hold (slow, typical, fast)
+     - 18.515 and 0.305, 18.956 and 0.924, 19.224 and 1.260
+   * - Scan-out slack, setup and hold (slow, typical, fast)
+     - 9.650 and 7.579, 13.573 and 4.481, 15.590 and 2.951
+   * - MBIST simulation of the final netlist over the SPI pads
+     - clean run reads MBIST_FAIL 0x00000000, and faults in ``u_cnt_ram`` and in port B of ``u_rx_hunt3`` read
+       0x00040000 and 0x00020000
+
+What is still open
+------------------
+
+The chip is not signed off, and the measured figures above will be taken again from the release run.
+
+* r18 ended SIGNOFF FAIL, with 26 checks passed and three failed. Slack failed on setup at the slow corner in func
+  mode, -0.307 ns on 6 of 24,444 endpoints, the address and enable pins of the transmit stores
+  (``u_tx_m12`` ``s0_visit`` to ``u_tx_store1`` ``B_MEN``). Clocks failed on clock pin slew at the typical corner,
+  272.04 ps against 150 ps on 11 of 11,381 pins of the transmit staging groups. Electrical failed on capacitance,
+  3 buffer outputs in ``rx_m12`` driving up to 326.7 fF against 300 fF. No port path is among them.
+* The present RTL and flow have no final layout. Runs r20 and r21, which added the fix of the transmit store capture
+  and then placement padding, stopped in the first ECO round on congested route guides (``DRT-0352``), so the figures
+  above come from r18's layout and its older RTL.
+* Only shift is constrained and simulated. No capture mode (``test_mode`` = 1, ``scan_en`` = 0) is timed, and the
+  hand-off holds no ATPG patterns.
+* The specification gives no frequency tolerance or jitter figure for ``clk_core`` and ``clk_tb`` beyond the clock
+  uncertainty and the mapper's range, and no order for bringing up the core and pad-ring supplies.
+* The pad-ring supplies were not analysed for IR drop or current, the current of the pad cells is left out of the
+  core analysis, and simultaneous switching of the outputs has not been looked at.
+* The antenna check could not see the inputs of ``sg13g2_IOPadOut16mA`` or the bond pads, whose LEF gives no gate
+  area. DRC and LVS treat the kit's macros and pad cells as black boxes, and DRC left out 888 markers where a bond pad
+  meets its I/O cell.
+* The crossing check did not search shift mode, and equivalence was proven with ``scan_en`` and ``test_mode`` at 0.

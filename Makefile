@@ -38,6 +38,7 @@ include flow/flow.mk
 include flow/backend.mk
 -include flow/own_checks.mk
 include flow/pad_list.mk
+include flow/handoff.mk
 
 # Early constraint check on the placed database
 early: place

@@ -95,7 +95,8 @@ runs `signoff run signoff/lodicule_m13.toml --only lock,design,bench,coverage,mu
 placement with its constraint and macro checks (`make ci-place`), runs `signoff run --early` on the placed database
 and holds it to the floorplan and scan targets (`make check-floorplan`). Last, it runs the routing-layer check on
 copies of the placed database (`make check-routing-layers-cases`), where the copy with a TopVia1 and a TopMetal1 wire
-must fail.
+must fail, and the pad list check on the committed list and on nine changed copies of the list or the pinout
+(`make check-pad-list-cases`), each of which must fail.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
 own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 45 minutes to the views, the sign-off run
@@ -111,11 +112,28 @@ about 62 minutes, most of it DRC, and the own checks about 3 minutes (r18). They
 | `views` | hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own; `scripts/checks/views.py` then checks them against `constraints/` and the corners |
 | `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, routing layers of the signal wiring |
 | `check-routing-layers-cases` | the routing-layer check on copies of the placed database: unchanged, with legal wiring, with wiring above Metal5 and cut short, the last two of which must fail (in CI) |
+| `pad-list` | `doc/pad_list.rst` from the final database: the 79 pads in ring order with cell, signal, direction, function in each mode and bond pad centre, held to the pinout of `doc/interface.rst`, `doc/specification.rst` and the pad plan in `flow/settings.tcl` |
+| `check-pad-list-cases` | the pad list check on the committed list and on changed copies, which must fail (in CI) |
+| `handoff` | the hand-off in build/handoff, described below |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |
 
 A stage is redone when the content of its inputs changes, not their dates. `THREADS` pins the thread count
 (default 4).
+
+## Hand-off
+
+`make handoff` collects the hand-off of a finished run in build/handoff. It reads the final layout in build/flow,
+the sign-off output in build/signoff/lodicule_m13 and the own checks in build/own, and runs no flow stage
+(`FLOW_OUT`, `SIGNOFF_OUT`, `CHECK_OUT` and `HANDOFF_DIR` point it elsewhere). views/ holds the GDS with fill and
+seal ring, the abstract LEF, the netlist that the sign-off judged, Liberty and SPEF for each corner and the SDC of
+each mode. timing/ holds for each mode and corner the sign-off's items, a summary, the 20 worst setup and hold paths
+and the port budgets, from an OpenSTA session on that netlist with the kit's Liberty. ir/ holds the drop of each
+rail with its map, and power/, drc/ and lvs/ the sign-off's results. pad_list.rst is the pad list of the final
+database. The MBIST and scan shift simulations run again on the hand-off netlist, and their results record its
+sha256. MANIFEST.tsv lists every file with its size and sha256 and is written last. The target stops on a missing
+input, on a database or GDS that the sign-off did not judge, and on a simulation whose netlist differs from the
+manifest's. It takes about four minutes.
 
 ## Tools
 
@@ -135,5 +153,5 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, GDS, ECO and view scripts |
 | scripts/ | the floorplan check and the project's own sign-off checks |
 | signoff/ | the sign-off configuration and the locked limits |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, integration notes, pad list and design review |
 | runs/ | run table, run records and the layout picture |

@@ -2,7 +2,8 @@
 # layout, the listed fixes, incremental routing, antenna repair and fill, from the routed database into the final
 # one. ECO_ROUND=2: the clock edits of flow/eco_clock.tcl on the final database, read on its own extraction, since
 # round 1's repair read 0.104 ns of setup slack in its session where the rerouted layout gave -0.106 ns (r12).
-# ECO_ROUND=3: hold repair on the extraction of round 2's result, whose guard reads new nets without parasitics.
+# ECO_ROUND=3: hold repair on the extraction of round 2's result, whose guard reads new nets without parasitics and
+# lends skew cells some hold.
 source flow/backend_setup.tcl
 set_thread_count $threads
 source flow/groute_edits.tcl
@@ -259,9 +260,13 @@ foreach net [$block getNets] {
     if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} { lappend touched $name }
 }
 
-# The spares' tie nets are routed again too: the first routing of r07 left three of them with an open pin
-foreach net [$block getNets] {
-    if {[string match spare_*_low [$net getName]]} { lappend touched [$net getName] }
+# The spares' tie nets are routed again in round 1, since the first routing of r07 left three of them with an open
+# pin. Later rounds leave them, because rerouting their 2,106 nets disturbs the wires around them: in r21 sizing on
+# the extraction read +0.044 ns in round 1's session and -0.084 ns after the reroute.
+if {$eco_round == 1} {
+    foreach net [$block getNets] {
+        if {[string match spare_*_low [$net getName]]} { lappend touched [$net getName] }
+    }
 }
 set touched [lsort -unique $touched]
 set rerouted 0

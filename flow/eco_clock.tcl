@@ -37,6 +37,11 @@ set eco_sink_buffer sg13g2_buf_2
 # 1246) and one at (645, 1480): the buffer's net ran 118 fF of wire to the far pin, which sign-off read at 272 ps
 # against 150 ps. Each group of near pins now gets a buffer of its own.
 set eco_sink_reach 50.0
+# Hold that a skew cell may take below the guard's floor, which round 3 repairs on the extraction. In r21 the macro
+# u_tx_store1 stayed at -0.033 ns on B_MEN because the BIST collar's paths into it had only 0.049 ns of hold, less
+# than buf_1's 0.08 ns. A hold buffer beside a macro pin costs little, while sizing on the extraction moved r21's
+# slack by up to 0.13 ns once its nets were routed again.
+set eco_skew_hold_loan 0.10
 
 # The typical corner in func mode, on the nominal extraction (scene func_typ, which flow/eco.tcl defines in round 2)
 array set eco_typ_keys {-scenes func_typ}
@@ -142,6 +147,7 @@ proc eco_clock_group {kind net pins insts ends cells} {
     set slew_before [eco_pins_typ_slew $pins]
     set out_floor [expr {min($out_before, $eco_skew_aim)}]
     set hold_floor [expr {min($hold_before, $eco_hold_margin)}]
+    if {$kind eq "skew"} { set hold_floor [expr {$hold_floor - $::eco_skew_hold_loan}] }
     set kept none
     set inserted 0
     set state [list $setup_before $out_before $hold_before]

@@ -61,10 +61,13 @@ foreach net [$block getNets] { dict set before_nets [$net getName] [net_pins $ne
 set touched {}
 set fixes 0
 
-# Nets under a marker of the router's check are routed again with the edited nets. The detailed router of r21
-# ended with no violations, and the check on its result then found a Metal2 min-width marker on u_core/net7714.
-set marker_report $report_dir/eco${round_suffix}_drc_before.rpt
-drt::check_drc -output_file $marker_report
+# Nets under a marker of the router's check on this database are routed again with the edited nets. The detailed
+# router of r21 ended with no violations, and the check on its result then found a Metal2 min-width marker on
+# u_core/net7714. The markers come from the check that the previous stage ran on this database: drt::check_drc in
+# this session leaves the router's own copy of the design behind, and r22's first detailed_route then lost the
+# pins of the new hold buffers (DRT-0206).
+set marker_report $report_dir/[dict get {1 finish_drc.rpt 2 eco_drc_final.rpt 3 eco2_drc_final.rpt} $eco_round]
+if {![file exists $marker_report]} { error "ECO: no router check report $marker_report" }
 set marker_nets {}
 set file [open $marker_report]
 foreach line [split [read $file] \n] {

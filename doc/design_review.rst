@@ -188,7 +188,7 @@ testbench build does not enable them.
        ``+test=vectors +cases=ds3_lof``: DS3 1 loses frame after every DS2 has framed, and the DS2 status and F-bit
        counters of DS3 0 and 2 are read at the end.
 
-Rows C1 to C7 come from the layouts of r15 to r21 and from the reference model, after RTL freeze. Each RTL change
+Rows C1 to C9 come from the layouts of r15 to r24 and from the reference model, after RTL freeze. Each RTL change
 among them has the failing case in its row as its reason.
 
 .. list-table::
@@ -259,8 +259,23 @@ among them has the failing case in its row as its reason.
        and 178 um away, -1.721 ns). r20's ECO then stopped on congested guides.
      - high
      - One site of placement padding beside every cell.
-     - Trial r21: -0.229 ns (TNS -2.7) at global route against r20's -1.721 ns (TNS -42.3), -0.550 ns routed. Its
-       ECO stopped on congested guides, so there is no final layout yet.
+     - Trial r21: -0.229 ns (TNS -2.7) at global route against r20's -1.721 ns (TNS -42.3), -0.550 ns routed.
+       r22 and r24 from clean checkouts: -0.550 ns routed.
+   * - C8
+     - ECO round 1 of r20 and r21 stopped with ``[ERROR DRT-0352] Input route guides are congested.`` after
+       ``repair_antennas`` had marked every guide of its 30 nets, so no layout of the present RTL reached sign-off.
+     - high
+     - The ECO writes marked guides again unmarked and logs them, and routes again every net under a marker of the
+       previous stage's router check.
+     - r21's routed database: 811 guides on 30 nets released, 0 router violations after the antenna loop. r22, r24.
+   * - C9
+     - Sizing on the extraction read +0.044 ns in r21's round 1 session and -0.084 ns once rerouted, and a second
+       sizing round (trial r21b) fell from -0.032 to -0.128 ns. The last miss, ``u_tx_store1`` B_MEN at -0.033 ns,
+       could take no clock delay, since the BIST collar's paths into the macro had 0.049 ns of hold.
+     - high
+     - Round 2's skew cells may take up to 0.10 ns of hold below the guard for round 3 to repair, and rounds 2 and 3
+       no longer route the spares' 2,106 tie nets again.
+     - Trial r21c: +0.008 ns with hold met. r24: setup +0.008 ns and hold +0.033 ns in the sign-off run.
 
 Two smaller points were taken into the plan without a row: the scan flop count is about 10,000 (eight chains of
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the

@@ -304,7 +304,7 @@ it.
 Measured figures
 ----------------
 
-Every figure in this section comes from run r18 (commit c806439), the most recent complete sign-off run, on its final
+Every figure in this section comes from run r24 (commit 509de90), the most recent complete sign-off run, on its final
 layout with the extracted parasitics of each corner. The release run will replace them. The port figures are the
 worst of each interface in func mode, taken from the endpoint lists of the sign-off timing run and checked in an
 OpenSTA session on the same netlist, Liberty, parasitics and ``constraints/func.sdc``. The shift figures come from
@@ -318,21 +318,22 @@ the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typi
    * - Figure
      - Measured
    * - Power on the sustained workload (typical corner, func mode)
-     - 117.0 mW
+     - 117.3 mW
    * - Core cells and macros, fed from VDD
-     - 108.0 mW, about 90 mA at 1.2 V
+     - 108.3 mW, about 90 mA at 1.2 V
    * - Pad cells
      - 8.9 mW
    * - Power by group
-     - registers 41.1 mW, clock tree 38.7 mW, macros 17.2 mW, logic 11.0 mW, pads 8.9 mW, leakage 0.03 mW
+     - registers 40.8 mW, clock tree 39.8 mW, macros 17.2 mW, logic 10.6 mW, pads 8.9 mW, leakage 0.03 mW
    * - Static IR drop, VDD
-     - 1.06% (12.7 mV) at (1,500.94, 1,795.05) um
+     - 1.06% (12.7 mV) at (1,166.85, 1,969.55) um
    * - Static IR drop, VSS
-     - 0.97% (11.7 mV) at (1,919.28, 1,247.01) um
+     - 0.94% (11.3 mV) at (1,573.20, 1,134.00) um
    * - Decap between the core rails
-     - 318.1 pF in 9,954 cells
+     - 331.6 pF in 10,555 cells
    * - Keep-out in the final GDS
-     - no shape on any layer inside it except the die boundary markers
+     - no shape on any layer inside it except the die boundary markers and the top supply rail of the row below,
+       whose Metal1, contacts, Activ and pSD reach 0.22 um over its south edge
 
 .. list-table:: Clocks at the pads and port registers
    :header-rows: 1
@@ -347,25 +348,25 @@ the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typi
      - 0.187
      - 0.128
    * - ``clk_tb`` mean arrival at the bus port registers
-     - 3.025
-     - 1.884
-     - 1.238
+     - 2.862
+     - 1.785
+     - 1.178
    * - ``clk_tb`` skew across the bus port registers
-     - 0.266
-     - 0.189
-     - 0.142
+     - 0.469
+     - 0.338
+     - 0.252
    * - ``clk_spi`` mean arrival at the SPI port registers
-     - 1.345
-     - 0.845
-     - 0.549
+     - 1.419
+     - 0.898
+     - 0.584
    * - ``clk_spi`` skew across the SPI port registers
-     - 0.010
      - 0.008
      - 0.007
+     - 0.007
    * - Narrowest pulse-width slack at a register (``clk_core``)
-     - 2.517
-     - 2.942
-     - 3.156
+     - 2.647
+     - 3.007
+     - 3.230
 
 .. list-table:: Port slack in func mode
    :header-rows: 1
@@ -379,76 +380,76 @@ the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typi
      - Worst pad
    * - Bus inputs
      - setup
-     - 27.979
-     - 28.492
-     - 28.765
-     - ``ds1_add_data[3]``
+     - 28.071
+     - 28.524
+     - 28.774
+     - ``ds1_add_trib[4]`` (slow), ``sts_drop_data[3]``
    * - Bus inputs
      - hold
-     - 0.706
-     - 1.159
-     - 1.417
-     - ``ds1_add_trib[5]`` (slow), ``ds1_add_trib[0]``
+     - 0.911
+     - 1.268
+     - 1.483
+     - ``ds1_add_trib[1]``
    * - Bus outputs
      - setup
-     - 21.671
-     - 25.337
-     - 27.238
-     - ``ds1_drop_data[1]``
+     - 21.832
+     - 25.462
+     - 27.329
+     - ``ds1_drop_data[0]``
    * - Bus outputs
      - hold
-     - 7.097
-     - 4.151
-     - 2.718
+     - 6.781
+     - 3.966
+     - 2.602
      - ``ds1_drop_valid``
    * - SPI inputs
      - setup
-     - 2.541
-     - 3.425
-     - 3.904
+     - 2.458
+     - 3.354
+     - 3.849
      - ``spi_mosi``
    * - SPI inputs
      - recovery
-     - 3.019
-     - 3.713
-     - 4.115
+     - 3.161
+     - 3.817
+     - 4.195
      - ``spi_cs_n``
    * - SPI inputs
      - hold
-     - 0.329
-     - 0.168
-     - 0.094
+     - 0.739
+     - 0.420
+     - 0.270
      - ``spi_mosi``
    * - SPI inputs
      - removal
-     - 0.351
-     - 0.177
-     - 0.086
+     - 0.345
+     - 0.165
+     - 0.068
      - ``spi_cs_n``
    * - MISO
      - setup
-     - 18.990
-     - 21.618
-     - 22.927
+     - 18.920
+     - 21.566
+     - 22.893
      - ``spi_miso``
    * - MISO
      - hold
-     - 5.825
-     - 3.363
-     - 2.193
+     - 5.889
+     - 3.411
+     - 2.224
      - ``spi_miso``
    * - Interrupt
      - 20 ns bound
-     - 14.466
-     - 16.625
-     - 17.665
+     - 14.433
+     - 16.606
+     - 17.651
      - ``irq_n``
    * - Output pad into 10 pF
      - delay, transition
-     - 4.626, 3.749
-     - 2.815, 2.446
-     - 1.971, 1.730
-     - ``ds1_drop_data[1]`` (rising, 10% to 90%)
+     - 4.596, 3.749
+     - 2.811, 2.446
+     - 1.989, 1.730
+     - ``ds1_drop_valid`` (slow), ``sts_add_data[6]`` (rising, 10% to 90%)
 
 .. list-table:: Windows at the pads, worst corner
    :header-rows: 1
@@ -457,15 +458,15 @@ the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typi
    * - Interface
      - Window
    * - Bus inputs
-     - The chip takes data that changes up to 49.98 ns after the rising ``clk_tb`` edge and needs it held 1.29 ns
+     - The chip takes data that changes up to 50.07 ns after the rising ``clk_tb`` edge and needs it held 1.09 ns
        after the edge (both slow).
    * - Bus outputs
-     - Valid at most 9.55 ns after the rising ``clk_tb`` edge (slow), unchanged until 2.77 ns after it (fast).
+     - Valid at most 9.39 ns after the rising ``clk_tb`` edge (slow), unchanged until 2.65 ns after it (fast).
    * - SPI inputs
-     - MOSI and CS_N may change up to 22.54 ns after the falling SCLK edge (slow). The chip needs no hold after the
+     - MOSI and CS_N may change up to 22.46 ns after the falling SCLK edge (slow). The chip needs no hold after the
        rising edge.
    * - MISO
-     - Valid at most 6.79 ns after the rising SCLK edge (slow), unchanged until 2.24 ns after it (fast).
+     - Valid at most 6.86 ns after the rising SCLK edge (slow), unchanged until 2.27 ns after it (fast).
 
 .. list-table:: Scan and MBIST
    :header-rows: 1
@@ -482,9 +483,9 @@ the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typi
    * - Shift simulation of the final netlist at 25 MHz
      - 256 bits through every chain, pass
    * - Scan-in slack, setup and hold (slow, typical, fast)
-     - 18.515 and 0.305, 18.956 and 0.924, 19.224 and 1.260
+     - 18.674 and 0.237, 19.069 and 0.883, 19.326 and 1.230
    * - Scan-out slack, setup and hold (slow, typical, fast)
-     - 9.650 and 7.579, 13.573 and 4.481, 15.590 and 2.951
+     - 9.782 and 7.795, 13.661 and 4.587, 15.645 and 3.004
    * - MBIST simulation of the final netlist over the SPI pads
      - clean run reads MBIST_FAIL 0x00000000, and faults in ``u_cnt_ram`` and in port B of ``u_rx_hunt3`` read
        0x00040000 and 0x00020000
@@ -492,22 +493,18 @@ the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typi
 What is still open
 ------------------
 
-The chip is not signed off, and the measured figures above will be taken again from the release run.
+The chip is signed off by run r24. Its sign-off run ended SIGNOFF PASS, with 29 checks passed and five that did not
+apply, and the project's own checks passed on the same layout. The release run (``signoff run --release``) has not
+been made yet, and the measured figures above will be taken again from it. What remains open lies outside the
+sign-off checks:
 
-* r18 ended SIGNOFF FAIL, with 26 checks passed and three failed. Slack failed on setup at the slow corner in func
-  mode, -0.307 ns on 6 of 24,444 endpoints, the address and enable pins of the transmit stores
-  (``u_tx_m12`` ``s0_visit`` to ``u_tx_store1`` ``B_MEN``). Clocks failed on clock pin slew at the typical corner,
-  272.04 ps against 150 ps on 11 of 11,381 pins of the transmit staging groups. Electrical failed on capacitance,
-  3 buffer outputs in ``rx_m12`` driving up to 326.7 fF against 300 fF. No port path is among them.
-* The present RTL and flow have no final layout. Runs r20 and r21, which added the fix of the transmit store capture
-  and then placement padding, stopped in the first ECO round on congested route guides (``DRT-0352``), so the figures
-  above come from r18's layout and its older RTL.
 * Only shift is constrained and simulated. No capture mode (``test_mode`` = 1, ``scan_en`` = 0) is timed, and the
   hand-off holds no ATPG patterns.
 * The specification gives no frequency tolerance or jitter figure for ``clk_core`` and ``clk_tb`` beyond the clock
   uncertainty and the mapper's range, and no order for bringing up the core and pad-ring supplies.
 * The pad-ring supplies were not analysed for IR drop or current, the current of the pad cells is left out of the
-  core analysis, and simultaneous switching of the outputs has not been looked at.
+  core analysis, and simultaneous switching of the outputs has not been looked at. The power figure leaves out
+  glitch power, because its activity comes from a simulation without cell delays.
 * The antenna check could not see the inputs of ``sg13g2_IOPadOut16mA`` or the bond pads, whose LEF gives no gate
   area. DRC and LVS treat the kit's macros and pad cells as black boxes, and DRC left out 888 markers where a bond pad
   meets its I/O cell.

@@ -320,3 +320,73 @@ something are beside this file.
      -
      - 2.303
      - r21, in r18
+   * - ECO on r21's routed database, congested guides released (7b7ab24)
+     - framer fix, store select after the capture, drop candidate
+     - final; sign-off stopped after its timing checks (setup -0.032, 1 endpoint)
+     - -0.032
+     - -0.032
+     - +0.033
+     - 0
+     - 1 router marker
+     - 2.306
+     - r21, in r22
+   * - trial: setup sizing in ECO round 3, on r21's final database
+     - framer fix, store select after the capture, drop candidate
+     - final (not kept)
+     - -0.128
+     - -1.423
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r21b, in r22
+   * - trial: hold lent to round 2's skew cells, on r21's final database
+     - framer fix, store select after the capture, drop candidate
+     - final
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r21c, in r22
+   * - trial: skew for endpoints within the aim, on r21c's result
+     - framer fix, store select after the capture, drop candidate
+     - final (not kept)
+     - +0.010
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r21d, in r22
+   * - the ECO fixes from a clean checkout (7b7ab24, ECO at 187fb9d, then 509de90)
+     - framer fix, store select after the capture, drop candidate
+     - sign-off: 29 passed, record failed (run without --record)
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r22, in r22
+   * - clean checkout of 187fb9d
+     - framer fix, store select after the capture, drop candidate
+     - stopped at placement (the ECO fault of r22)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23, in r22
+   * - clean checkout of 509de90, with --record
+     - framer fix, store select after the capture, drop candidate
+     - SIGNOFF PASS, 29 passed; own checks and hand-off pass
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r24, in r22

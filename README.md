@@ -8,63 +8,53 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of run r18: the pad ring with its bond pads, the two stacks of four macros at the south corners,
+The routed chip of run r24: the pad ring with its bond pads, the two stacks of four macros at the south corners,
 u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
-**Status: not signed off.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a
-review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C3 for the latest three). The
-last whole run is r18 (`runs/r18_closure_runs.rst`): `make signoff` from a clean checkout of commit c806439 reached
-the GDS and a whole sign-off run, which ended SIGNOFF FAIL with 26 checks passed. Setup misses by 0.307 ns on 6
-endpoints, the transmit stores' address and enable pins; 11 clock pins of the transmit staging groups reach 272 ps
-against 150 ps; and 3 buffer outputs in `rx_m12` drive up to 326.7 fF against 300 fF. Hold, DRC, LVS (25 of 25),
-antenna, routing, IR drop, gate-level simulation (12 of 12), equivalence, crossings, bench, coverage and mutants
-pass. r15, the layout before these changes, ended SIGNOFF OPEN with setup at +0.024 ns, and r16 showed that this
-margin did not survive a small change (`runs/r16_framer_trial.rst`).
+**Status: signed off by run r24.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a
+report, a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C9 for the latest).
+Run r24 (`runs/r22_closure_runs.rst`) is `make signoff` from a clean checkout of commit 509de90 with an empty build
+folder. The flow reached the GDS and views in 1 hour 37 minutes on 8 threads, and the sign-off run ended SIGNOFF
+PASS, with 29 checks passed and frozen, rebuilt, levels, faults and record not applicable. Setup meets by 0.008 ns
+at the slow corner, hold by 0.033 ns, and clock pin slew is 124.6 ps against 150 ps. Every own check passes, and
+`make handoff` collected 77 files from the run (`runs/r24_handoff/`). The release run (`signoff run --release`,
+which compares its figures with the record that r24 wrote to `runs/signoff.csv`) has not been made yet.
 
-Since r15 the RTL has three changes. The DS3 framer picks a residue that qualifies in the same visit as a miss or a
-loss of frame, so the ds3_hunt case now passes and is in the sign-off bench set. `rx_drop` judges each scanned
-tributary a cycle later from registers. `tx_m12` selects the refill word of the visited store as an OR of the three
-stores' words, each passed by a select flop beside its store. r18 zeroed each word ahead of its capture flops, and
-those flops left the macro pins, which took the read slack that had closed the store address paths in r15. The RTL
-now captures straight from the pins again (commit 553e332). In run r20 that met the transmit store pins at global
-route, but the run stopped in ECO round 1, where detailed routing refused congested guides, so the RTL of this state
-has no final layout and no sign-off run. The flow repairs slew to a flow-only target of 0.6 ns, and the ECO buffers
-overloaded gates on the extracted wires. In r18 and r20 global route ended 1 to 1.5 ns worse than its last repair
-read, where routes of the repaired placement detour in the crowded receive column (r20: a nand4_1 into 150 fF for
-two loads 45 and 178 um away). With one site of placement padding beside every cell, trial r21 ended global route
-at -0.229 ns (TNS -2.7) against r20's -1.721 ns and read -0.550 ns routed, and the padding is now in the flow.
-Like r20, r21 stopped in ECO round 1, where detailed routing refused the congested guides of its antenna loop, so
-no layout of the present RTL and flow has reached the sign-off command. The next steps are in
-`runs/r18_closure_runs.rst`.
+Since r18 the RTL captures the transmit store words straight from the macro pins (commit 553e332), and the flow has
+one site of placement padding beside every cell, which removed the detours in the receive column that had cost r18
+and r20 1 to 1.5 ns at the end of global route. The ECO now survives the congested guides of its antenna loop,
+which had stopped r20 and r21, and closes the last setup misses by clock skew: a skew cell may take hold that round
+3 repairs, since sizing on the extraction moved r21's slack by up to 0.13 ns once its nets were routed again. The
+routed database before the ECO reads -0.550 ns, short of the aim of -0.15 ns, so the ECO still carries setup.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r18 |
-| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set, ds3_hunt among them (35.7 to 36.3 s together); ds3_ones and the other cases outside the set pass | r18, main |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r18 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0%; the survivors are listed in `tb/README.rst` | r18, main |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r18, main |
-| Standard cells | about 31,000 planned | 51,721 at synthesis (47,053 without buffers and ties) at VISIT_BITS = 2 | r01, r18 |
-| Utilization | 52% fixes the core | 52.59% at the floorplan, core 1,935.36 um, die 2,661.12 um (die area 7,081,560 um2, the goal's limit); 61.94% final | r07, r18 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | **-0.307 ns, 6 endpoints** (r15: +0.024 ns; r16: -0.250 ns) | r18 |
-| Hold, every mode and corner | WNS >= 0 | +0.029 ns | r18 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r18 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass | r18 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | **3 pins over 300 fF (326.7 fF)**; slew and fanout pass | r18 |
-| Clock pin slew at the typical corner | at most 150 ps | **272.04 ps, 11 of 11,381 pins over** (r15: 124.05 ps) | r18 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 117.0 mW) | r18 |
-| Decap between the core rails | at least 300 pF, spread | 318.1 pF (9,954 cells) | r18 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.65%, 193.4 um, a tie cell each | r18 |
-| Scan | eight chains, shift at 25 MHz | 1,423 and 1,418 flops, 256 bits shifted through each on the netlist | r18 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r18 |
-| Signal routing layers | Metal1 to Metal5 | the sign-off routing check passes; 0 nets off Metal1 to Metal5 (`make check-routing-layers`) | r18 |
-| Antenna | clean | 0 nets | r18 |
-| DRC | clean, fill legal | 0 violations | r18 |
-| LVS | clean | 25 of 25 items pass | r18 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r24 |
+| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set, ds3_hunt among them (45.1 s together in r24, beside a CI run, and 37.9 s in r22); ds3_ones and the other cases outside the set pass | r24, main |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r24 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0%; the survivors are listed in `tb/README.rst` | r24 |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r24 |
+| Standard cells | about 31,000 planned | 51,812 at synthesis (47,114 without buffers and ties) at VISIT_BITS = 2 | r01, r24 |
+| Utilization | 52% fixes the core | 52.69% at the floorplan, core 1,935.36 um, die 2,661.12 um (die area 7,081,560 um2, the goal's limit); 61.93% final | r07, r24 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.008 ns (r18: -0.307 ns) | r24 |
+| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r24 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r24 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass | r24 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over (r18: 3 pins over 300 fF) | r24 |
+| Clock pin slew at the typical corner | at most 150 ps | 124.6 ps (r18: 272.04 ps) | r24 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 117.3 mW) | r24 |
+| Decap between the core rails | at least 300 pF, spread | 331.6 pF (10,555 cells) | r24 |
+| Spare cells | at least 1.5%, every point within 200 um | 2.66%, 195.2 um, a tie cell each | r24 |
+| Scan | eight chains, shift at 25 MHz | 1,423 and 1,418 flops, 256 bits shifted through each on the netlist | r24 |
+| MBIST on the netlist | every port | clean run passes, both faulted ports found | r24 |
+| Signal routing layers | Metal1 to Metal5 | the sign-off routing check passes; 0 nets off Metal1 to Metal5 in 1,232,318 shapes (`make check-routing-layers`) | r24 |
+| Antenna | clean | 0 nets | r24 |
+| DRC | clean, fill legal | 0 violations | r24 |
+| LVS | clean | 25 of 25 items pass | r24 |
 
-The figures in bold miss their targets in r18. r09 fitted the flow's wire estimates to the extraction,
+The flow came to these figures in steps. r09 fitted the flow's wire estimates to the extraction,
 balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
 (`runs/r09_release_run.rst`). r12 added, at global route, delay ahead of the macros' clocks where their write ports
 missed setup, larger clock buffers where clock pins were slow and buffers after overloaded gates, and in the ECO a
@@ -75,7 +65,9 @@ them allow it, and a buffer beside a register clock pin over 0.20 ns at the slow
 third ECO round that repairs hold on the second round's own extraction (`runs/r14_release_run.rst`). r18 added a
 flow-only slew target of 0.6 ns for `repair_design`, buffers beside overloaded gates in ECO round 1 on the
 extracted wires, and a buffer that takes the farthest gates of a net that antenna diodes put over the fanout limit
-(`runs/r18_closure_runs.rst`).
+(`runs/r18_closure_runs.rst`). r21 to r24 added the placement padding, the ECO's handling of congested guides and
+router markers, and the hold that round 2's skew cells may take for round 3 to repair
+(`runs/r22_closure_runs.rst`).
 
 The sign-off command's routing check counts the 65 signal ports as nets above Metal5, because each port lies in the
 TopMetal2 bond pad of its own pad cell, so the locked limits leave the routing top layer out. Before that, the item
@@ -99,8 +91,8 @@ must fail, and the pad list check on the committed list and on nine changed copi
 (`make check-pad-list-cases`), each of which must fail.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
-own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 45 minutes to the views, the sign-off run
-about 62 minutes, most of it DRC, and the own checks about 3 minutes (r18). They run outside CI.
+own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 37 minutes to the views, the sign-off run
+about 72 minutes, most of it DRC, and the own checks about 3 minutes (r24). They run outside CI.
 `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv`.
 
 | make target | what it does |

@@ -143,7 +143,7 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 
 | tests/ | generated vectors (cases), unit benches of the engines (unit), netlist and four-state benches (gate, rtl) |
 | constraints/ | SDC by mode: func and shift |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, GDS, ECO and view scripts |
-| scripts/ | the floorplan check and the project's own sign-off checks |
+| scripts/ | the floorplan check, the project's own sign-off checks, the pad list and the hand-off collection |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, pad list and design review |
-| runs/ | run table, run records and the layout picture |
+| runs/ | run table, run records, the sign-off record, the layout picture and the hand-off's manifest and excerpts |

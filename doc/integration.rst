@@ -494,8 +494,8 @@ What is still open
 ------------------
 
 The chip is signed off by run r24. Its sign-off run ended SIGNOFF PASS, with 29 checks passed and five that did not
-apply, and the project's own checks passed on the same layout. The release run (``signoff run --release``) has not
-been made yet, and the measured figures above will be taken again from it. What remains open lies outside the
+apply, and the project's own checks passed on the same layout. The release run (``make signoff`` with ``--release`` from
+a clean checkout) has not been made yet, and the measured figures above will be taken again from it. What remains open lies outside the
 sign-off checks:
 
 * Only shift is constrained and simulated. No capture mode (``test_mode`` = 1, ``scan_en`` = 0) is timed, and the

@@ -197,6 +197,17 @@ and mutants slow). In r22 they took 37.9 s. ``make handoff`` then collected 77 f
 minutes. The MBIST and scan shift simulations passed again on the hand-off netlist, and its manifest, IR maps and
 report excerpts are in ``runs/r24_handoff/``. The release run has not been made.
 
+Last, ``signoff run signoff/lodicule_m13.toml -D flow=build/flow -j 8 --release`` ran on r24's build, with its own
+output folder, from 07:50 to 08:32, against the record that r24 had written:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1542 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lodicule_m13: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This shows the release bars on r24's layout, not the release run itself, which starts from a clean checkout.
+
 What is left open:
 
 * The release run: ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` from a clean checkout, against the

@@ -17,8 +17,10 @@ Run r24 (`runs/r22_closure_runs.rst`) is `make signoff` from a clean checkout of
 folder. The flow reached the GDS and views in 1 hour 37 minutes on 8 threads, and the sign-off run ended SIGNOFF
 PASS, with 29 checks passed and frozen, rebuilt, levels, faults and record not applicable. Setup meets by 0.008 ns
 at the slow corner, hold by 0.033 ns, and clock pin slew is 124.6 ps against 150 ps. Every own check passes, and
-`make handoff` collected 77 files from the run (`runs/r24_handoff/`). The release run (`signoff run --release`,
-which compares its figures with the record that r24 wrote to `runs/signoff.csv`) has not been made yet.
+`make handoff` collected 77 files from the run (`runs/r24_handoff/`). `signoff run --release` on r24's build,
+against the record that r24 wrote to `runs/signoff.csv`, also ended SIGNOFF PASS (30 passed, record among them).
+The release run proper, `make signoff` with `--release` from a clean checkout followed by `make handoff`, has not
+been made yet.
 
 Since r18 the RTL captures the transmit store words straight from the macro pins (commit 553e332), and the flow has
 one site of placement padding beside every cell, which removed the detours in the receive column that had cost r18

@@ -304,11 +304,12 @@ it.
 Measured figures
 ----------------
 
-Every figure in this section comes from run r24 (commit 509de90), the most recent complete sign-off run, on its final
-layout with the extracted parasitics of each corner. The release run will replace them. The port figures are the
-worst of each interface in func mode, taken from the endpoint lists of the sign-off timing run and checked in an
-OpenSTA session on the same netlist, Liberty, parasitics and ``constraints/func.sdc``. The shift figures come from
-the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+Every figure in this section comes from the release run r25 (commit 6f71b35, ``runs/r25_release_1_0.rst``) on its
+final layout with the extracted parasitics of each corner. The port figures are the worst of each interface in func
+mode, taken from the endpoint lists of the sign-off timing run. They were checked in an OpenSTA session on the
+netlist, Liberty, parasitics and ``constraints/func.sdc`` of run r24, whose final database and netlist r25 reproduced
+with the same sha256 and whose endpoint lists equal r25's line for line. The shift figures come from the sign-off
+timing run alone. Times are in ns at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C) corners.
 
 .. list-table:: Power, IR drop and layout
@@ -493,10 +494,9 @@ the sign-off timing run alone. Times are in ns at the slow (1.08 V, 125 C), typi
 What is still open
 ------------------
 
-The chip is signed off by run r24. Its sign-off run ended SIGNOFF PASS, with 29 checks passed and five that did not
-apply, and the project's own checks passed on the same layout. The release run (``make signoff`` with ``--release`` from
-a clean checkout) has not been made yet, and the measured figures above will be taken again from it. What remains open lies outside the
-sign-off checks:
+Release 1.0 is signed off by run r25, ``make signoff`` with ``--release`` from a clean checkout of commit 6f71b35.
+Its sign-off run ended SIGNOFF PASS, with 30 checks passed, none open and four that did not apply, and the project's
+own checks and ``make handoff`` passed on the same layout. What remains open lies outside the sign-off checks:
 
 * Only shift is constrained and simulated. No capture mode (``test_mode`` = 1, ``scan_en`` = 0) is timed, and the
   hand-off holds no ATPG patterns.
@@ -508,4 +508,9 @@ sign-off checks:
 * The antenna check could not see the inputs of ``sg13g2_IOPadOut16mA`` or the bond pads, whose LEF gives no gate
   area. DRC and LVS treat the kit's macros and pad cells as black boxes, and DRC left out 888 markers where a bond pad
   meets its I/O cell.
+* The release run's DRC ran the kit's main rules alone (591 rules), since the sign-off command leaves out the kit's
+  extra rules in a release of over 10,000 cells. The main and extra rules together (863 rules) ran in r24 on a GDS
+  whose records equal r25's except the 614 date stamps of the library and its cells, and found no violation.
 * The crossing check did not search shift mode, and equivalence was proven with ``scan_en`` and ``test_mode`` at 0.
+* Setup meets by 0.008 ns at the slow corner, so beyond that the 0.22 ns of clock uncertainty is the only margin
+  that the jitter of the ``clk_core`` source and the other margins share at that corner (`Clocks`_).

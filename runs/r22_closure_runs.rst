@@ -195,7 +195,8 @@ release run must therefore follow, in a run of its own, the record that r24 wrot
 The bench runs took 45.1 s together in r24, beside the CI run, and the command noted it (over 40 s makes gatesim
 and mutants slow). In r22 they took 37.9 s. ``make handoff`` then collected 77 files (476.7 MB) from r24's run in 4
 minutes. The MBIST and scan shift simulations passed again on the hand-off netlist, and its manifest, IR maps and
-report excerpts are in ``runs/r24_handoff/``. The release run has not been made.
+report excerpts were committed in ``runs/r24_handoff/`` until the release run r25 replaced them with its own
+(``runs/r25_handoff/``, ``runs/r25_release_1_0.rst``).
 
 Last, ``signoff run signoff/lodicule_m13.toml -D flow=build/flow -j 8 --release`` ran on r24's build, with its own
 output folder, from 07:50 to 08:32, against the record that r24 had written:
@@ -211,7 +212,7 @@ This shows the release bars on r24's layout, not the release run itself, which s
 What is left open:
 
 * The release run: ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` from a clean checkout, against the
-  record of r24 in ``runs/signoff.csv``.
+  record of r24 in ``runs/signoff.csv`` (made afterwards as r25, ``runs/r25_release_1_0.rst``).
 * Setup has 0.008 ns to spare, and the routed database before the ECO reads -0.550 ns against the aim of -0.15 ns.
   A small change to the design or the flow can move the ECO's result by a tenth of a nanosecond.
 * Clock tree nets with antenna diodes are over fanout 8 by OpenSTA's count (for example ``clkbuf_8_42_0`` in r18),

@@ -390,3 +390,13 @@ something are beside this file.
      - 0
      - 2.306
      - r24, in r22
+   * - release 1.0: clean checkout of 6f71b35, with --release
+     - framer fix, store select after the capture, drop candidate
+     - SIGNOFF PASS, 30 passed, record among them; own checks and hand-off pass
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r25

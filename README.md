@@ -8,19 +8,18 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of run r24: the pad ring with its bond pads, the two stacks of four macros at the south corners,
-u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
+The routed chip of the release run r25: the pad ring with its bond pads, the two stacks of four macros at the south
+corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
-**Status: signed off by run r24.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a
-report, a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C9 for the latest).
-Run r24 (`runs/r22_closure_runs.rst`) is `make signoff` from a clean checkout of commit 509de90 with an empty build
-folder. The flow reached the GDS and views in 1 hour 37 minutes on 8 threads, and the sign-off run ended SIGNOFF
-PASS, with 29 checks passed and frozen, rebuilt, levels, faults and record not applicable. Setup meets by 0.008 ns
-at the slow corner, hold by 0.033 ns, and clock pin slew is 124.6 ps against 150 ps. Every own check passes, and
-`make handoff` collected 77 files from the run (`runs/r24_handoff/`). `signoff run --release` on r24's build,
-against the record that r24 wrote to `runs/signoff.csv`, also ended SIGNOFF PASS (30 passed, record among them).
-The release run proper, `make signoff` with `--release` from a clean checkout followed by `make handoff`, has not
-been made yet.
+**Status: release 1.0, signed off by the release run r25.** RTL freeze is declared: from run r07 on, an RTL change
+needs a reason from a report, a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to
+C9 for the latest). Run r25 (`runs/r25_release_1_0.rst`) is `make signoff` with `--release` from a clean checkout of
+commit 6f71b35 with an empty build folder, followed by `make handoff`. The flow reached the GDS and views in 1 hour
+31 minutes on 8 threads, and the sign-off run ended SIGNOFF PASS, with 30 checks passed, the record among them,
+nothing open, and frozen, rebuilt, levels and faults not applicable. Setup meets by 0.008 ns at the slow corner,
+hold by 0.033 ns, and clock pin slew is 124.6 ps against 150 ps. Every own check passes, and `make handoff`
+collected 77 files from the run (`runs/r25_handoff/`). r25's final database and netlist have the same sha256 as
+those of r24 (`runs/r22_closure_runs.rst`), the run that wrote the record in `runs/signoff.csv`.
 
 Since r18 the RTL captures the transmit store words straight from the macro pins (commit 553e332), and the flow has
 one site of placement padding beside every cell, which removed the detours in the receive column that had cost r18
@@ -33,28 +32,28 @@ routed database before the ECO reads -0.550 ns, short of the aim of -0.15 ns, so
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r24 |
-| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set, ds3_hunt among them (45.1 s together in r24, beside a CI run, and 37.9 s in r22); ds3_ones and the other cases outside the set pass | r24, main |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r24 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0%; the survivors are listed in `tb/README.rst` | r24 |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r24 |
-| Standard cells | about 31,000 planned | 51,812 at synthesis (47,114 without buffers and ties) at VISIT_BITS = 2 | r01, r24 |
-| Utilization | 52% fixes the core | 52.69% at the floorplan, core 1,935.36 um, die 2,661.12 um (die area 7,081,560 um2, the goal's limit); 61.93% final | r07, r24 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.008 ns (r18: -0.307 ns) | r24 |
-| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r24 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r24 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass | r24 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over (r18: 3 pins over 300 fF) | r24 |
-| Clock pin slew at the typical corner | at most 150 ps | 124.6 ps (r18: 272.04 ps) | r24 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 117.3 mW) | r24 |
-| Decap between the core rails | at least 300 pF, spread | 331.6 pF (10,555 cells) | r24 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.66%, 195.2 um, a tie cell each | r24 |
-| Scan | eight chains, shift at 25 MHz | 1,423 and 1,418 flops, 256 bits shifted through each on the netlist | r24 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r24 |
-| Signal routing layers | Metal1 to Metal5 | the sign-off routing check passes; 0 nets off Metal1 to Metal5 in 1,232,318 shapes (`make check-routing-layers`) | r24 |
-| Antenna | clean | 0 nets | r24 |
-| DRC | clean, fill legal | 0 violations | r24 |
-| LVS | clean | 25 of 25 items pass | r24 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r25 |
+| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set, ds3_hunt among them (42.5 s together in r25, 45.1 s in r24 beside a CI run); ds3_ones and the other cases outside the set pass | r25, main |
+| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r25 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0%; the survivors are listed in `tb/README.rst` | r25 |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r25 |
+| Standard cells | about 31,000 planned | 51,812 at synthesis (47,114 without buffers and ties) at VISIT_BITS = 2 | r01, r25 |
+| Utilization | 52% fixes the core | 52.69% at the floorplan, core 1,935.36 um, die 2,661.12 um (die area 7,081,560 um2, the goal's limit); 61.93% final | r07, r25 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.008 ns (r18: -0.307 ns) | r25 |
+| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r25 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r25 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass | r25 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over (r18: 3 pins over 300 fF) | r25 |
+| Clock pin slew at the typical corner | at most 150 ps | 124.6 ps (r18: 272.04 ps) | r25 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 117.3 mW) | r25 |
+| Decap between the core rails | at least 300 pF, spread | 331.6 pF (10,555 cells) | r25 |
+| Spare cells | at least 1.5%, every point within 200 um | 2.66%, 195.2 um, a tie cell each | r25 |
+| Scan | eight chains, shift at 25 MHz | 1,423 and 1,418 flops, 256 bits shifted through each on the netlist | r25 |
+| MBIST on the netlist | every port | clean run passes, both faulted ports found | r25 |
+| Signal routing layers | Metal1 to Metal5 | the sign-off routing check passes; 0 nets off Metal1 to Metal5 in 1,232,318 shapes (`make check-routing-layers`) | r25 |
+| Antenna | clean | 0 nets | r25 |
+| DRC | clean, fill legal | 0 violations | r25 |
+| LVS | clean | 25 of 25 items pass | r25 |
 
 The flow came to these figures in steps. r09 fitted the flow's wire estimates to the extraction,
 balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
@@ -93,9 +92,11 @@ must fail, and the pad list check on the committed list and on nine changed copi
 (`make check-pad-list-cases`), each of which must fail.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
-own checks (`make own-checks`). On 8 threads the flow takes about 1 hour 37 minutes to the views, the sign-off run
-about 72 minutes, most of it DRC, and the own checks about 3 minutes (r24). They run outside CI.
-`SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv`.
+own checks (`make own-checks`). On 8 threads, with nothing else running, the flow takes about 1 hour 31 minutes to
+the views, the sign-off run with `--release` about 34 minutes and the own checks about 4 minutes (r25). A run
+without `--release` also runs the kit's extra DRC rules and took 72 minutes beside a CI run (r24). They run outside
+CI. `SIGNOFF_ARGS=--release` holds the run to the release bars and compares its figures with `runs/signoff.csv`;
+`SIGNOFF_ARGS=--record` writes that file instead, and the command takes only one of the two in a run.
 
 | make target | what it does |
 |---|---|
@@ -129,11 +130,48 @@ sha256. MANIFEST.tsv lists every file with its size and sha256 and is written la
 input, on a database or GDS that the sign-off did not judge, and on a simulation whose netlist differs from the
 manifest's. It takes about four minutes.
 
+## Release 1.0
+
+Release 1.0 is the layout of run r25, made from commit 6f71b35, and every figure in this README's targets table,
+in `doc/integration.rst` and in `doc/pad_list.rst` comes from that run (`runs/r25_release_1_0.rst`). The commits
+after 6f71b35 that record it change only README, `doc/` and `runs/`.
+
+The hand-off holds the views (GDS with fill and seal ring, LEF, the final netlist that the sign-off judged, Liberty
+and SPEF for the slow, typical and fast corners, SDC for func and shift), the timing reports of each mode and
+corner, the IR drop of each rail with its map, the power report, the DRC and LVS summaries, the sign-off's report,
+the pad list, the MBIST and scan shift logs on the hand-off netlist and the results of the own checks: 77 files,
+476.7 MB. Its manifest, IR maps and report excerpts are committed in `runs/r25_handoff/`, the views are not.
+
+To rebuild it, clone the repository at commit 6f71b35 or later, make build/ an empty folder (or a link to one),
+and run:
+
+    make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS=--release
+    make handoff PAD_LIST_RUN=r25
+
+At 8 threads the flow repeats exactly: r25 gave the final database and netlist of r24, made in another clone, with
+the same sha256 (5d6591c5... and 5c5a5497...). The GDS and SPEF files differ from run to run only in their date
+stamps. Runs repeat exactly only at a fixed thread count; at another count the layout may differ, and the record
+check may fail.
+
+Closed in r25: every check of the sign-off command (SIGNOFF PASS, 30 passed, none open), every own check, the
+hand-off with MBIST and scan shift on its netlist, and the pad list against the pinout. Open, and listed with their
+reasons in `doc/integration.rst` (What is still open) and `runs/r25_release_1_0.rst`:
+
+- setup has 0.008 ns to spare at the slow corner, and the routed database before the ECO reads -0.550 ns against
+  the aim of -0.15 ns;
+- only scan shift is timed and simulated: no capture mode, and no ATPG patterns;
+- the pad-ring supplies, the pads' current and simultaneous switching of the outputs were not analysed;
+- the release run's DRC left out the kit's extra rules, as the sign-off command does for a release of over 10,000
+  cells; they ran in r24 on the same GDS, date stamps aside, and found no violation;
+- clock tree nets with antenna diodes are over fanout 8 by OpenSTA's count, which the sign-off command does not
+  use.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 3 and the IHP SG13G2 PDK under
-`$PDK_ROOT`. None of the kit's files are copied into the repository.
+`$PDK_ROOT`. None of the kit's files are copied into the repository. The versions that made release 1.0 are listed in
+`runs/r25_release_1_0.rst`.
 
 ## Repository
 

@@ -308,7 +308,7 @@ Every figure in this section comes from the release run r25 (commit 6f71b35, ``r
 final layout with the extracted parasitics of each corner. The port figures are the worst of each interface in func
 mode, taken from the endpoint lists of the sign-off timing run. They were checked in an OpenSTA session on the
 netlist, Liberty, parasitics and ``constraints/func.sdc`` of run r24, whose final database and netlist r25 reproduced
-with the same sha256 and whose endpoint lists equal r25's line for line. The shift figures come from the sign-off
+with the same sha256 and whose endpoint lists hold the same lines as r25's. The shift figures come from the sign-off
 timing run alone. Times are in ns at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C) corners.
 

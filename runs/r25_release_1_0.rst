@@ -92,8 +92,8 @@ figures below equal r24's where they depend on the layout alone.
 
 The GDS of the two runs has the same 14,048,827 records, and they differ only in the date stamps of the library
 header and of 613 cells (a record-by-record comparison run for this record). The SPEF files of each corner differ
-only in their ``*DATE`` line. The sign-off's endpoint lists of every mode and corner equal r24's line for line once
-the path of the clone is taken out of them, and the hand-off's timing reports, IR maps and power, IR and verdict
+only in their ``*DATE`` line. The sign-off's endpoint lists of every mode and corner hold the same lines as r24's
+once the path of the clone is taken out of them (compared sorted, since two constraint lines come in another order), and the hand-off's timing reports, IR maps and power, IR and verdict
 summaries are byte for byte r24's.
 
 Sign-off

@@ -23,7 +23,7 @@ model-test:
 model-cases-check:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --out build/model/cases
-	diff -r -x routing_layers -x pad_list tests/cases build/model/cases
+	diff -r -x routing_layers -x pad_list -x capture_gate tests/cases build/model/cases
 
 # Documents build without a message
 docs:
@@ -39,6 +39,7 @@ include flow/backend.mk
 -include flow/own_checks.mk
 include flow/pad_list.mk
 include flow/handoff.mk
+include eco/capture.mk
 
 # Early constraint check on the placed database
 early: place
@@ -55,17 +56,27 @@ ci-function:
 ci:
 	bash .ci/run
 
-# Every stage from the RTL to the GDS and views, then the sign-off command and the project's own checks.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Release 1.0 and release 1.1: every stage from the RTL to the GDS and views, the sign-off command on release 1.0
+# (lodicule_m13) and the project's own checks on its layout, then the capture ECO (eco/capture.mk), the sign-off
+# command on release 1.1 (lodicule_m13-capture) and the own checks on its layout. SIGNOFF_ARGS go to both sign-off
+# runs: --release for a release; --record writes both configurations' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-# The command's status waits in a file while the own checks run, so that the line with $(MAKE), which even
-# 'make -n' executes, holds no sign-off run.
+# Each command's status waits in a file while the later steps run, so that the lines with $(MAKE), which even
+# 'make -n' executes, hold no sign-off run.
 SIGNOFF_STATUS := $(FLOW_OUT)/signoff.status
+CAPTURE_STATUS := $(CAPTURE_OUT)/signoff.status
+CAPTURE_CHECK_OUT := build/own_capture
 signoff: gds views
-	rm -f $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS) $(CAPTURE_STATUS)
 	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final
-	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff run exited with $$status"; exit 1; }
+	$(MAKE) capture-eco
+	mkdir -p $(CAPTURE_OUT)
+	signoff run $(CAPTURE_CONFIG) -D flow=$(FLOW_OUT) -D eco=$(CAPTURE_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
+		echo $$? > $(CAPTURE_STATUS)
+	$(MAKE) own-checks CHECK_FINAL=$(CAPTURE_OUT)/final CHECK_OUT=$(CAPTURE_CHECK_OUT)
+	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff run of $(CONFIG) exited with $$status"; exit 1; }
+	@status=$$(cat $(CAPTURE_STATUS)); test "$$status" = 0 || { echo "signoff run of $(CAPTURE_CONFIG) exited with $$status"; exit 1; }
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/capture build/own build/own_capture

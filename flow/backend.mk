@@ -15,7 +15,7 @@ FINAL_ODB := $(FLOW_OUT)/final/lodicule_m13.odb
 FINAL_GDS := $(FLOW_OUT)/final/lodicule_m13.gds
 VIEWS_STAMP := $(FLOW_OUT)/views/views.done
 
-BACKEND_COMMON := flow/backend_setup.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
+BACKEND_COMMON := flow/backend_setup.tcl $(FLOW_SETTINGS) $(RELEASE_SDC)
 CTS_INPUTS := $(PLACE_ODB) flow/cts.tcl $(BACKEND_COMMON)
 REPAIR_INPUTS := $(CTS_ODB) flow/repair.tcl $(BACKEND_COMMON)
 DECAP_INPUTS := $(REPAIR_ODB) flow/decap_spares.tcl $(BACKEND_COMMON)

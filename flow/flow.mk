@@ -26,8 +26,10 @@ FLOW_SETTINGS := flow/settings.tcl
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/cell_count.py $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_SETTINGS)
 PDN_INPUTS := $(FLOORPLAN_ODB) flow/pdn.tcl $(FLOW_SETTINGS)
+# Release 1.0's modes; the capture mode of release 1.1 (eco/capture.mk) does not enter its stages
+RELEASE_SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 PLACE_INPUTS := $(PDN_ODB) flow/place.tcl flow/scan.tcl flow/report_layout.tcl flow/draw_layout.py \
-	$(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
+	$(RELEASE_SDC) $(FLOW_SETTINGS)
 
 .PHONY: synth floorplan pdn place ci-place FORCE
 
@@ -63,7 +65,10 @@ $(PLACE_ODB): $(FLOW_OUT)/place.digest
 	$(OPENROAD) -log $(FLOW_OUT)/logs/report_layout.log flow/report_layout.tcl > /dev/null
 	$(FLOW_PYTHON) flow/draw_layout.py $(FLOW_OUT)/reports/layout.json $(FLOW_OUT)/reports
 
-# Landing check: the flow through placement, held to its constraints, macros and supplies in both modes
+# Landing check: the flow through placement, held to its constraints, macros and supplies in every mode, the
+# capture mode of release 1.1 among them
 ci-place: $(PLACE_ODB)
-	MODE=func $(OPENROAD) -log $(FLOW_OUT)/logs/ci_func.log flow/ci_checks.tcl > /dev/null || (grep -E "FAIL|open supply" $(FLOW_OUT)/logs/ci_func.log; exit 1)
-	MODE=shift $(OPENROAD) -log $(FLOW_OUT)/logs/ci_shift.log flow/ci_checks.tcl > /dev/null || (grep -E "FAIL|open supply" $(FLOW_OUT)/logs/ci_shift.log; exit 1)
+	for mode in func shift capture; do \
+		MODE=$$mode $(OPENROAD) -log $(FLOW_OUT)/logs/ci_$$mode.log flow/ci_checks.tcl > /dev/null \
+			|| { grep -E "FAIL|open supply" $(FLOW_OUT)/logs/ci_$$mode.log; exit 1; }; \
+	done

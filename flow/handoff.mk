@@ -1,30 +1,44 @@
 # Hand-off of lodicule_m13 from the final layout of a run, its sign-off output and the project's own checks.
 # Every step reruns, into an emptied folder, and the manifest is written last.
+# HANDOFF_RELEASE=1.0 (the default) collects release 1.0 from build/flow into build/handoff; HANDOFF_RELEASE=1.1
+# collects release 1.1 from build/capture into build/handoff_1_1, with the capture mode's SDC and timing.
 
 FLOW_OUT ?= build/flow
-CHECK_OUT ?= build/own
+HANDOFF_RELEASE ?= 1.0
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_LAYOUT := $(FLOW_OUT)
+HANDOFF_CHECKS_FROM := build/own
 SIGNOFF_OUT ?= build/signoff/lodicule_m13
 HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_LAYOUT := build/capture
+HANDOFF_CHECKS_FROM := build/own_capture
+SIGNOFF_OUT ?= build/signoff/lodicule_m13-capture
+HANDOFF_DIR ?= build/handoff_1_1
+HANDOFF_MODES := func shift capture
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_RUNS ?= $(HANDOFF_DIR)_runs
 HANDOFF_JOBS ?= 3
 HANDOFF_PYTHON ?= python3
 HANDOFF_STA := sta -no_splash -threads 1 -exit
 
-HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RAILS := VDD VSS
 HANDOFF_OWN := clocks decap fourstate routing_layers spares utilization
-HANDOFF_FINAL := $(FLOW_OUT)/final/lodicule_m13
+HANDOFF_FINAL := $(HANDOFF_LAYOUT)/final/lodicule_m13
 HANDOFF_NETLIST := $(HANDOFF_DIR)/views/lodicule_m13.v
 
 # Inputs
 HANDOFF_VIEWS := lodicule_m13.lef $(foreach corner,$(HANDOFF_CORNERS),lodicule_m13_$(corner).lib lodicule_m13_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),lodicule_m13_$(mode).sdc)
-HANDOFF_INPUTS := $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).odb $(addprefix $(FLOW_OUT)/views/,$(HANDOFF_VIEWS)) \
+HANDOFF_INPUTS := $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).odb $(addprefix $(HANDOFF_LAYOUT)/views/,$(HANDOFF_VIEWS)) \
 	$(FLOW_OUT)/reports/scan_chains.txt $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/layout/final.v \
 	$(SIGNOFF_OUT)/power/instances.tsv \
 	$(foreach rail,$(HANDOFF_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log $(SIGNOFF_OUT)/ir/$(rail).voltage.csv) \
-	$(foreach check,$(HANDOFF_OWN),$(CHECK_OUT)/$(check)/result.txt)
+	$(foreach check,$(HANDOFF_OWN),$(HANDOFF_CHECKS_FROM)/$(check)/result.txt)
 
 # Contents
 HANDOFF_TIMING := signoff.txt summary.txt setup.rpt hold.rpt ports.rpt sta.log
@@ -44,16 +58,17 @@ handoff-collect:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 		test -s $$file || { echo "handoff: missing or empty input $$file"; missing=1; }; \
 	done; test $$missing = 0
-	@test -e $(FLOW_OUT)/views/views.done || { echo "handoff: $(FLOW_OUT)/views has not passed its check (no views.done)"; exit 1; }
+	@test -e $(HANDOFF_LAYOUT)/views/views.done || { echo "handoff: $(HANDOFF_LAYOUT)/views has not passed its check (no views.done)"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_RUNS)
 	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/ir $(HANDOFF_DIR)/power $(HANDOFF_DIR)/signoff
-	$(HANDOFF_PYTHON) scripts/handoff/signoff_results.py --signoff $(SIGNOFF_OUT) --final $(FLOW_OUT)/final --out $(HANDOFF_DIR)
-	cp $(HANDOFF_FINAL).gds $(addprefix $(FLOW_OUT)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
+	$(HANDOFF_PYTHON) scripts/handoff/signoff_results.py --signoff $(SIGNOFF_OUT) --final $(HANDOFF_LAYOUT)/final \
+		--out $(HANDOFF_DIR) --modes $(HANDOFF_MODES)
+	cp $(HANDOFF_FINAL).gds $(addprefix $(HANDOFF_LAYOUT)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
 	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF_NETLIST)
 	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_DIR)/signoff/
 	cp $(SIGNOFF_OUT)/power/instances.tsv $(HANDOFF_DIR)/power/
 	for rail in $(HANDOFF_RAILS); do cp $(SIGNOFF_OUT)/ir/$$rail.log $(SIGNOFF_OUT)/ir/$$rail.voltage.csv $(HANDOFF_DIR)/ir/ || exit 1; done
-	for check in $(HANDOFF_OWN); do mkdir -p $(HANDOFF_DIR)/checks/$$check && cp $(CHECK_OUT)/$$check/result.txt $(HANDOFF_DIR)/checks/$$check/ || exit 1; done
+	for check in $(HANDOFF_OWN); do mkdir -p $(HANDOFF_DIR)/checks/$$check && cp $(HANDOFF_CHECKS_FROM)/$$check/result.txt $(HANDOFF_DIR)/checks/$$check/ || exit 1; done
 	$(HANDOFF_PYTHON) scripts/pad_list.py --odb $(HANDOFF_FINAL).odb --out $(HANDOFF_DIR)/pad_list.rst \
 		--work $(HANDOFF_RUNS)/pad_list $(if $(PAD_LIST_RUN),--run $(PAD_LIST_RUN))
 

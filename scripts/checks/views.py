@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 TOP = "lodicule_m13"
-MODES = ("func", "shift")
+MODES = ("func", "shift")  # release 1.0; release 1.1 passes --modes func shift capture
 # Supply of each corner's cell Liberty (signoff/lodicule_m13.limits.toml names the corners)
 CORNER_VOLTS = {"fast": 1.32, "typ": 1.20, "slow": 1.08}
 
@@ -36,7 +36,7 @@ def first_delays(lib_text: str) -> list[float]:
     return [float(v) for v in match.group(1).split(",")] if match else []
 
 
-def check(views: Path, constraints: Path) -> list[str]:
+def check(views: Path, constraints: Path, modes=MODES) -> list[str]:
     faults = []
     for name, marker in ((f"{TOP}.lef", f"MACRO {TOP}"), (f"{TOP}.v", f"module {TOP}")):
         path = views / name
@@ -44,7 +44,7 @@ def check(views: Path, constraints: Path) -> list[str]:
             faults.append(f"{name}: missing, or without '{marker}'")
 
     sdc_text = {}
-    for mode in MODES:
+    for mode in modes:
         path = views / f"{TOP}_{mode}.sdc"
         source = constraints / f"{mode}.sdc"
         if not path.is_file() or not source.is_file():
@@ -57,8 +57,11 @@ def check(views: Path, constraints: Path) -> list[str]:
         for term in terms:
             if term not in sdc_text[mode]:
                 faults.append(f"{path.name}: lacks '{term.strip()}' of {source}")
-    if len(sdc_text) == len(MODES) and sdc_text["func"] == sdc_text["shift"]:
-        faults.append("func and shift SDC views are the same file")
+    if len(sdc_text) == len(modes):
+        for at, first in enumerate(modes):
+            for second in modes[at + 1:]:
+                if sdc_text[first] == sdc_text[second]:
+                    faults.append(f"{first} and {second} SDC views are the same file")
 
     delays = {}
     for corner, volts in CORNER_VOLTS.items():
@@ -89,8 +92,9 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--constraints", default=Path("constraints"), type=Path)
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
     args = parser.parse_args()
-    faults = check(args.views, args.constraints)
+    faults = check(args.views, args.constraints, tuple(args.modes))
     for fault in faults:
         print(f"check-views FAIL: {fault}")
     if faults:

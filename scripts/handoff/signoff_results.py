@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-MODES = ("func", "shift")
+MODES = ("func", "shift")  # release 1.0; release 1.1 passes --modes func shift capture
 CORNERS = ("slow", "typ", "fast")
 RAILS = ("VDD", "VSS")
 
@@ -15,7 +15,9 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--signoff", required=True, help="output folder of signoff run")
 parser.add_argument("--final", required=True, help="final folder of the flow")
 parser.add_argument("--out", required=True)
+parser.add_argument("--modes", nargs="+", default=list(MODES))
 args = parser.parse_args()
+MODES = tuple(args.modes)
 signoff = pathlib.Path(args.signoff)
 final = pathlib.Path(args.final)
 out = pathlib.Path(args.out)
@@ -59,6 +61,9 @@ def main():
     # The sign-off must have judged this run's database and GDS
     for name in ("lodicule_m13.odb", "lodicule_m13.gds"):
         keys = [key for key in report["inputs"] if key.endswith("final/" + name)]
+        # Release 1.1's sign-off also reads release 1.0's database, as the start of [frozen]
+        if len(keys) > 1:
+            keys = [key for key in keys if pathlib.Path(key) == final / name or key.endswith(str(final / name))]
         if len(keys) != 1:
             raise HandoffError(f"{signoff}/report.json names no single final/{name} among its inputs")
         judged = report["inputs"][keys[0]]

@@ -4,7 +4,8 @@
 #   REPORT_ODB     the final database
 #   REPORT_SPEF    its extracted parasitics at this corner
 #   REPORT_CORNER  slow, typ or fast
-#   REPORT_OUT     folder for CORNER.txt, CORNER_hold_paths.txt, CORNER_setup_paths.txt and CORNER_endpoints.tsv
+#   REPORT_OUT     folder for CORNER.txt, CORNER_hold_paths.txt, CORNER_setup_paths.txt, CORNER_tree_hold_paths.txt
+#                  and CORNER_endpoints.tsv
 #   REPORT_MODES   modes to time (default: func shift capture); capture must be among them
 source flow/backend_setup.tcl
 set_thread_count $threads
@@ -139,7 +140,7 @@ foreach {check side} {setup max hold min} {
         set shift_slack [expr {[llength $shift_paths] ? [format %.3f [expr {[[lindex $shift_paths 0] slack] * 1e9}]] : "untimed"}]
         puts $file [format "  %-14s %8d %8d %10.3f %10s" $key \
             [expr {[dict exists $failing $key] ? [dict get $failing $key] : 0}] [dict get $close $key] $slack $shift_slack]
-        puts $tsv [format "%s\t%.4f\t%s\t%s\t%s\t%s" $check $slack $shift_slack {*}[split [string map {" -> " " "} $key]] \
+        puts $tsv [format "%s\t%.4f\t%s\t%s\t%s\t%s\t%s" $check $slack $shift_slack {*}[split [string map {" -> " " "} $key]] \
             $from $to]
     }
 }
@@ -167,6 +168,27 @@ foreach from {core tb spi} {
     }
 }
 close $file
+
+# The worst capture hold path between each pair of different trees, with both clock paths
+set paths_file $out/${corner}_tree_hold_paths.txt
+file delete $paths_file
+foreach from {core tb spi} {
+    foreach to {core tb spi} {
+        if {$from eq $to} continue
+        set channel [open $paths_file a]
+        puts $channel "=== $from -> $to"
+        close $channel
+        if {[llength [sta::find_timing_paths -path_delay min -scenes capture -from [dict get $members $from] \
+                          -to [dict get $members $to] -group_path_count 1]] == 0} {
+            set channel [open $paths_file a]
+            puts $channel "no path"
+            close $channel
+            continue
+        }
+        report_checks -path_delay min -scenes capture -from [dict get $members $from] -to [dict get $members $to] \
+            -format full_clock_expanded -digits 3 >> $paths_file
+    }
+}
 
 # Worst paths with the clock paths expanded
 report_checks -path_delay min -scenes capture -group_path_count 5 -format full_clock_expanded -digits 3 \

@@ -1,19 +1,20 @@
 # Hand-off of lodicule_m13 from the final layout of a run, its sign-off output and the project's own checks.
 # Every step reruns, into an emptied folder, and the manifest is written last.
-# HANDOFF_RELEASE=1.0 (the default) collects release 1.0 from build/flow into build/handoff; HANDOFF_RELEASE=1.1
-# collects release 1.1 from build/capture into build/handoff_1_1, with the capture mode's SDC and timing.
+# HANDOFF_RELEASE=1.0 (the default) collects release 1.0 into build/handoff; HANDOFF_RELEASE=1.1 collects release
+# 1.1 into build/handoff_1_1, with the views of build/capture/views, the capture mode's SDC and timing among them,
+# and the sign-off output of lodicule_m13-capture.
 
 FLOW_OUT ?= build/flow
 HANDOFF_RELEASE ?= 1.0
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_LAYOUT := $(FLOW_OUT)
+# Release 1.1's layout is release 1.0's (the capture ECO changed nothing), with the capture SDC among its views.
 HANDOFF_CHECKS_FROM := build/own
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_VIEWS_DIR := $(FLOW_OUT)/views
 SIGNOFF_OUT ?= build/signoff/lodicule_m13
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
 else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_LAYOUT := build/capture
-HANDOFF_CHECKS_FROM := build/own_capture
+HANDOFF_VIEWS_DIR := build/capture/views
 SIGNOFF_OUT ?= build/signoff/lodicule_m13-capture
 HANDOFF_DIR ?= build/handoff_1_1
 HANDOFF_MODES := func shift capture
@@ -28,13 +29,13 @@ HANDOFF_STA := sta -no_splash -threads 1 -exit
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RAILS := VDD VSS
 HANDOFF_OWN := clocks decap fourstate routing_layers spares utilization
-HANDOFF_FINAL := $(HANDOFF_LAYOUT)/final/lodicule_m13
+HANDOFF_FINAL := $(FLOW_OUT)/final/lodicule_m13
 HANDOFF_NETLIST := $(HANDOFF_DIR)/views/lodicule_m13.v
 
 # Inputs
 HANDOFF_VIEWS := lodicule_m13.lef $(foreach corner,$(HANDOFF_CORNERS),lodicule_m13_$(corner).lib lodicule_m13_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),lodicule_m13_$(mode).sdc)
-HANDOFF_INPUTS := $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).odb $(addprefix $(HANDOFF_LAYOUT)/views/,$(HANDOFF_VIEWS)) \
+HANDOFF_INPUTS := $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).odb $(addprefix $(HANDOFF_VIEWS_DIR)/,$(HANDOFF_VIEWS)) \
 	$(FLOW_OUT)/reports/scan_chains.txt $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/layout/final.v \
 	$(SIGNOFF_OUT)/power/instances.tsv \
 	$(foreach rail,$(HANDOFF_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log $(SIGNOFF_OUT)/ir/$(rail).voltage.csv) \
@@ -58,12 +59,12 @@ handoff-collect:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 		test -s $$file || { echo "handoff: missing or empty input $$file"; missing=1; }; \
 	done; test $$missing = 0
-	@test -e $(HANDOFF_LAYOUT)/views/views.done || { echo "handoff: $(HANDOFF_LAYOUT)/views has not passed its check (no views.done)"; exit 1; }
+	@test -e $(HANDOFF_VIEWS_DIR)/views.done || { echo "handoff: $(HANDOFF_VIEWS_DIR) has not passed its check (no views.done)"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_RUNS)
 	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/ir $(HANDOFF_DIR)/power $(HANDOFF_DIR)/signoff
-	$(HANDOFF_PYTHON) scripts/handoff/signoff_results.py --signoff $(SIGNOFF_OUT) --final $(HANDOFF_LAYOUT)/final \
+	$(HANDOFF_PYTHON) scripts/handoff/signoff_results.py --signoff $(SIGNOFF_OUT) --final $(FLOW_OUT)/final \
 		--out $(HANDOFF_DIR) --modes $(HANDOFF_MODES)
-	cp $(HANDOFF_FINAL).gds $(addprefix $(HANDOFF_LAYOUT)/views/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
+	cp $(HANDOFF_FINAL).gds $(addprefix $(HANDOFF_VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
 	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF_NETLIST)
 	cp $(SIGNOFF_OUT)/report.json $(HANDOFF_DIR)/signoff/
 	cp $(SIGNOFF_OUT)/power/instances.tsv $(HANDOFF_DIR)/power/

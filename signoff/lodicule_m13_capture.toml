@@ -1,27 +1,26 @@
-# Release 1.1 of lodicule_m13: release 1.0's layout after the scan capture ECO of eco/, signed off in the
-# functional, shift and capture modes. Apart from the capture mode, its ports and [frozen], this file repeats
-# signoff/lodicule_m13.toml, which stays release 1.0's configuration.
+# Release 1.1 of lodicule_m13: release 1.0's layout signed off in the functional, shift and capture modes. Apart
+# from the capture mode and its port budgets, this file repeats signoff/lodicule_m13.toml, which stays release 1.0's
+# configuration.
+#
+# The capture ECO of eco/ found release 1.0 meeting capture timing at every corner (run r26) and changed nothing, so
+# the files below are release 1.0's own. There is therefore no [frozen] table: with its start at release 1.0's final
+# database, the sign-off command stops with "frozen.start is the final layout itself" once the two are equal (r26).
+# An ECO that changes the layout writes build/capture/final; this configuration then names those files, with a
+# [frozen] table that starts at $flow/final/lodicule_m13.odb and keeps logic, pins, pin_order, outline, clock_tree
+# and placement.
 name = "lodicule_m13-capture"
 include = "signoff/lodicule_m13.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's output folder, which holds release 1.0's synthesized netlist and final layout, and the ECO's output
-# folder. A run on another folder passes -D flow=FOLDER or -D eco=FOLDER.
+# The flow's output folder; a run of another folder passes -D flow=FOLDER
 [vars]
 flow = "build/flow"
-eco = "build/capture"
 
 [files]
 synth = "$flow/synth/lodicule_m13.v"
-odb = "$eco/final/lodicule_m13.odb"
-gds = "$eco/final/lodicule_m13.gds"
-
-# The ECO starts from release 1.0's final layout, and may only add data-path cells in free sites and reroute
-# the nets that they touch
-[frozen]
-start = "$flow/final/lodicule_m13.odb"
-keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+odb = "$flow/final/lodicule_m13.odb"
+gds = "$flow/final/lodicule_m13.gds"
 
 [[mode]]
 name = "func"

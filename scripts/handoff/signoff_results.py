@@ -61,9 +61,6 @@ def main():
     # The sign-off must have judged this run's database and GDS
     for name in ("lodicule_m13.odb", "lodicule_m13.gds"):
         keys = [key for key in report["inputs"] if key.endswith("final/" + name)]
-        # Release 1.1's sign-off also reads release 1.0's database, as the start of [frozen]
-        if len(keys) > 1:
-            keys = [key for key in keys if pathlib.Path(key) == final / name or key.endswith(str(final / name))]
         if len(keys) != 1:
             raise HandoffError(f"{signoff}/report.json names no single final/{name} among its inputs")
         judged = report["inputs"][keys[0]]

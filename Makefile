@@ -56,22 +56,28 @@ ci-function:
 ci:
 	bash .ci/run
 
-# Release 1.0 and release 1.1: every stage from the RTL to the GDS and views, the sign-off command on release 1.0
-# (lodicule_m13) and the project's own checks on its layout, then the capture ECO (eco/capture.mk) and the sign-off
-# command on release 1.1 (lodicule_m13-capture). The capture ECO changed nothing, so release 1.1's layout is release
-# 1.0's files and the own checks' results hold for both. SIGNOFF_ARGS go to both sign-off runs: --release for a
-# release; --record writes both configurations' figures to runs/signoff.csv.
+# Release 1.0 and release 1.1: every stage from the RTL to the GDS and views, then the capture ECO (eco/capture.mk),
+# then the sign-off command on release 1.0 (lodicule_m13) and on release 1.1 (lodicule_m13-capture) side by side,
+# each with SIGNOFF_JOBS jobs (one after the other with --record, since both write the record), then the project's
+# own checks. The capture ECO changed nothing, so release 1.1's
+# layout is release 1.0's files and the own checks' results hold for both. SIGNOFF_ARGS go to both sign-off runs:
+# --release for a release; --record writes both configurations' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 # Each command's status waits in a file while the later steps run, so that the lines with $(MAKE), which even
 # 'make -n' executes, hold no sign-off run.
 SIGNOFF_STATUS := $(FLOW_OUT)/signoff.status
 CAPTURE_STATUS := $(FLOW_OUT)/signoff_capture.status
 signoff: gds views
 	rm -f $(SIGNOFF_STATUS) $(CAPTURE_STATUS)
-	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)
-	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final
 	$(MAKE) capture-eco
-	signoff run $(CAPTURE_CONFIG) -D flow=$(FLOW_OUT) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(CAPTURE_STATUS)
+	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_OUT)/signoff.log 2>&1 & \
+		pid=$$!; $(if $(findstring --record,$(SIGNOFF_ARGS)),wait $$pid; echo $$? > $(SIGNOFF_STATUS);) \
+		signoff run $(CAPTURE_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+			> $(FLOW_OUT)/signoff_capture.log 2>&1; echo $$? > $(CAPTURE_STATUS); \
+		$(if $(findstring --record,$(SIGNOFF_ARGS)),,wait $$pid; echo $$? > $(SIGNOFF_STATUS);) \
+		cat $(FLOW_OUT)/signoff.log $(FLOW_OUT)/signoff_capture.log
+	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final
 	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff run of $(CONFIG) exited with $$status"; exit 1; }
 	@status=$$(cat $(CAPTURE_STATUS)); test "$$status" = 0 || { echo "signoff run of $(CAPTURE_CONFIG) exited with $$status"; exit 1; }
 

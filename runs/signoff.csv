@@ -13,3 +13,17 @@ lodicule_m13,setup_slack_ns,0.008493
 lodicule_m13,synth_cells,51877
 lodicule_m13,timed_endpoints,68919
 lodicule_m13,wire_length_um,5.1624e+06
+lodicule_m13-capture,bench_ds3_mbps,134.217
+lodicule_m13-capture,cell_area_um2,1.42758e+06
+lodicule_m13-capture,core_area_um2,3.74562e+06
+lodicule_m13-capture,die_area_um2,7.08156e+06
+lodicule_m13-capture,excepted_endpoints,52375
+lodicule_m13-capture,exceptions,27
+lodicule_m13-capture,hold_slack_ns,0.033257
+lodicule_m13-capture,max_delays_ns,77
+lodicule_m13-capture,period_ns,7.4511
+lodicule_m13-capture,power_mw,117.286
+lodicule_m13-capture,setup_slack_ns,0.008493
+lodicule_m13-capture,synth_cells,51877
+lodicule_m13-capture,timed_endpoints,103379
+lodicule_m13-capture,wire_length_um,5.1624e+06

@@ -188,7 +188,7 @@ testbench build does not enable them.
        ``+test=vectors +cases=ds3_lof``: DS3 1 loses frame after every DS2 has framed, and the DS2 status and F-bit
        counters of DS3 0 and 2 are read at the end.
 
-Rows C1 to C9 come from the layouts of r15 to r24 and from the reference model, after RTL freeze. Each RTL change
+Rows C1 to C10 come from the layouts of r15 to r26 and from the reference model, after RTL freeze. Each RTL change
 among them has the failing case in its row as its reason.
 
 .. list-table::
@@ -276,6 +276,18 @@ among them has the failing case in its row as its reason.
      - Round 2's skew cells may take up to 0.10 ns of hold below the guard for round 3 to repair, and rounds 2 and 3
        no longer route the spares' 2,106 tie nets again.
      - Trial r21c: +0.008 ns with hold met. r24: setup +0.008 ns and hold +0.033 ns in the sign-off run.
+   * - C10
+     - Release 1.0 timed and simulated only scan shift. In capture (``test_mode`` 1, ``scan_en`` 0) every flop runs
+       on the ``clk_core`` pad through the test clock multiplexers, so the paths between the core, telecom bus and
+       SPI trees, which functional mode bounds as crossings with no hold check, are paths of one clock, and no
+       mode timed them as capture.
+     - high
+     - ``constraints/capture.sdc`` times the mode at every corner with every crossing kept for setup and hold, the
+       placement landing check reads it, and ``signoff/lodicule_m13_capture.toml`` signs release 1.1 off in func,
+       shift and capture. ``eco/`` times release 1.0 in capture and stops where it misses; no RTL change.
+     - r26: release 1.0 meets capture at every corner (hold +0.033 ns, the worst path between trees +0.041 ns),
+       since shift mode had already timed and repaired the same paths, so no cell was added. r27: SIGNOFF PASS
+       with ``--release`` for both configurations from a clean checkout.
 
 Two smaller points were taken into the plan without a row: the scan flop count is about 10,000 (eight chains of
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the

@@ -261,6 +261,11 @@ Test
      - 1
      - ``clk_core`` at 25 MHz
      - loading and unloading the scan chains
+   * - Scan capture
+     - 1
+     - 0
+     - ``clk_core`` at 25 MHz
+     - capture pulses between a load and its unload (release 1.1)
 
 On a system board both test pins are tied to 0. In test mode a clock multiplexer at each root replaces ``clk_tb``
 and ``spi_sclk`` with ``clk_core``, the clock gates are held open, and ``rst_n`` drives every asynchronous reset
@@ -274,6 +279,15 @@ multiplexer. The chain lengths are in `Measured figures`_. Shift mode times the 
 valid 20 ns before the next edge. A bit that enters a chain at one rising edge reaches the scan output as many edges
 later as the chain has flops, so a load takes as many shift cycles as the longest chain has flops. The two lockup
 latches of chain 7 add no cycle.
+
+In capture mode every flop takes its functional input, and the core, telecom bus and SPI clock trees all hang below
+the ``clk_core`` pad, so the paths between them, which functional mode bounds as crossings with no hold check, are
+paths of one clock. Release 1.1 times this mode (``constraints/capture.sdc``, clock ``clk_capture`` of 40 ns) at the
+slow, typical and fast corners, with the tester budgets of shift on the bus and SPI pins: scan-out data on
+``ds1_drop_data`` and the other outputs valid 20 ns before the next edge, inputs changing up to 20 ns after the edge
+and held 2 ns. Both resets are bounded at 20 ns and must stay inactive from the load of a pattern through its
+capture and unload, as in shift; no path between registers, macros or clocked pins is excepted from the hold check.
+The capture figures are in `Measured figures`_. Capture has been timed, not simulated, and no ATPG patterns exist.
 
 MBIST runs March C- with a solid background on all ten macros, port A of each and then port B of the nine two-port
 macros. It runs in functional mode at the full ``clk_core`` rate, and the test program drives it over SPI:
@@ -305,7 +319,9 @@ Measured figures
 ----------------
 
 Every figure in this section comes from the release run r25 (commit 6f71b35, ``runs/r25_release_1_0.rst``) on its
-final layout with the extracted parasitics of each corner. The port figures are the worst of each interface in func
+final layout with the extracted parasitics of each corner, except the capture figures, which come from release 1.1's
+run r27 (commit fe4c6a8, ``runs/r27_release_1_1.rst``) on the same final database: its sign-off of
+lodicule_m13-capture and its capture stage's reports by clock tree. The port figures are the worst of each interface in func
 mode, taken from the endpoint lists of the sign-off timing run. They were checked in an OpenSTA session on the
 netlist, Liberty, parasitics and ``constraints/func.sdc`` of run r24, whose final database and netlist r25 reproduced
 with the same sha256 and whose endpoint lists hold the same lines as r25's. The shift figures come from the sign-off
@@ -487,6 +503,11 @@ timing run alone. Times are in ns at the slow (1.08 V, 125 C), typical (1.20 V, 
      - 18.674 and 0.237, 19.069 and 0.883, 19.326 and 1.230
    * - Scan-out slack, setup and hold (slow, typical, fast)
      - 9.782 and 7.795, 13.661 and 4.587, 15.645 and 3.004
+   * - Capture setup and hold slack (slow, typical, fast), release 1.1
+     - 9.782 and 0.045, 13.661 and 0.044, 15.645 and 0.033
+   * - Worst capture hold between two clock trees (slow, typical, fast), release 1.1
+     - 0.228 (core to telecom bus), 0.133 (core to telecom bus, SPI to core), 0.041 (SPI to core); no endpoint
+       fails
    * - MBIST simulation of the final netlist over the SPI pads
      - clean run reads MBIST_FAIL 0x00000000, and faults in ``u_cnt_ram`` and in port B of ``u_rx_hunt3`` read
        0x00040000 and 0x00020000
@@ -495,11 +516,13 @@ What is still open
 ------------------
 
 Release 1.0 is signed off by run r25, ``make signoff`` with ``--release`` from a clean checkout of commit 6f71b35.
-Its sign-off run ended SIGNOFF PASS, with 30 checks passed, none open and four that did not apply, and the project's
-own checks and ``make handoff`` passed on the same layout. What remains open lies outside the sign-off checks:
+Release 1.1, the same layout with the scan capture mode signed off too, is signed off by run r27, ``make signoff``
+with ``--release`` from a clean checkout of commit fe4c6a8, whose sign-off runs of lodicule_m13 and
+lodicule_m13-capture both ended SIGNOFF PASS with none open, and the project's own checks and ``make handoff`` of
+each release passed. What remains open lies outside the sign-off checks:
 
-* Only shift is constrained and simulated. No capture mode (``test_mode`` = 1, ``scan_en`` = 0) is timed, and the
-  hand-off holds no ATPG patterns.
+* Scan capture is timed (release 1.1) but not simulated, and the hand-off holds no ATPG patterns, so the stuck-at
+  coverage of the chains is unknown.
 * The specification gives no frequency tolerance or jitter figure for ``clk_core`` and ``clk_tb`` beyond the clock
   uncertainty and the mapper's range, and no order for bringing up the core and pad-ring supplies.
 * The pad-ring supplies were not analysed for IR drop or current, the current of the pad cells is left out of the
@@ -511,6 +534,7 @@ own checks and ``make handoff`` passed on the same layout. What remains open lie
 * The release run's DRC ran the kit's main rules alone (591 rules), since the sign-off command leaves out the kit's
   extra rules in a release of over 10,000 cells. The main and extra rules together (863 rules) ran in r24 on a GDS
   whose records equal r25's except the 614 date stamps of the library and its cells, and found no violation.
-* The crossing check did not search shift mode, and equivalence was proven with ``scan_en`` and ``test_mode`` at 0.
+* The crossing check did not search shift mode (it searched func and, for release 1.1, capture), and equivalence
+  was proven with ``scan_en`` and ``test_mode`` at 0.
 * Setup meets by 0.008 ns at the slow corner, so beyond that the 0.22 ns of clock uncertainty is the only margin
   that the jitter of the ``clk_core`` source and the other margins share at that corner (`Clocks`_).

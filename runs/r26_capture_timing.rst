@@ -22,7 +22,8 @@ What ran
    record written (the record run, below). A first attempt at commit 288609b named a copy of release 1.0's layout
    in build/capture/final and held it with a ``[frozen]`` table that started at release 1.0's final database.
    The sign-off command stopped that check with "error run: frozen.start is the final layout itself", since the
-   two files were equal, and the attempt was stopped during DRC with every other check passed so far. The
+   two files were equal, and the attempt was stopped during DRC; every other check that had ended by then had
+   passed. The
    configuration now names release 1.0's files themselves and has no ``[frozen]`` table.
 #. Beside it, ``signoff run signoff/lodicule_m13.toml -j 7`` on the same build with its own output folder:
    release 1.0's configuration, with the locked limits that now hold the optional ``clk_capture`` entry.
@@ -176,4 +177,5 @@ the kit's main and extra rules (3 items, 4,264 s). Run 4, release 1.0's configur
 ended SIGNOFF PASS lodicule_m13 with 30 checks passed, the record among them (16 of 16), and frozen, rebuilt,
 levels and faults not applicable; it notes that the optional ``clk_capture`` entry matches no clock there.
 
-The two sign-off runs side by side used at most 23.1 GB of the machine's 47 GB.
+The two sign-off runs side by side, at 7 jobs each, used up to 42.5 GB of the machine's 47 GB (at 15:47, while
+both ran DRC and LVS), so the release run gives each of them 4 jobs.

@@ -400,3 +400,23 @@ something are beside this file.
      - 0
      - 2.306
      - r25
+   * - release 1.0's layout in capture mode, and the record of lodicule_m13-capture (r25's build)
+     - framer fix, store select after the capture, drop candidate
+     - capture met at every corner, no ECO; lodicule_m13-capture SIGNOFF PASS, 29 passed, with --record
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r26
+   * - release 1.1: clean checkout of fe4c6a8, with --release for both configurations
+     - framer fix, store select after the capture, drop candidate
+     - SIGNOFF PASS for lodicule_m13 and lodicule_m13-capture, 30 passed each, record among them; own checks and both hand-offs pass
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r27

@@ -8,18 +8,19 @@ bits of one channel per cycle in a fixed rotation.
 
 ![Routed chip](runs/layout.png)
 
-The routed chip of the release run r25: the pad ring with its bond pads, the two stacks of four macros at the south
+The routed chip of the release run r25, which r27 rebuilt with the same database: the pad ring with its bond pads, the two stacks of four macros at the south
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
-**Status: release 1.0, signed off by the release run r25.** RTL freeze is declared: from run r07 on, an RTL change
-needs a reason from a report, a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to
-C9 for the latest). Run r25 (`runs/r25_release_1_0.rst`) is `make signoff` with `--release` from a clean checkout of
-commit 6f71b35 with an empty build folder, followed by `make handoff`. The flow reached the GDS and views in 1 hour
-31 minutes on 8 threads, and the sign-off run ended SIGNOFF PASS, with 30 checks passed, the record among them,
-nothing open, and frozen, rebuilt, levels and faults not applicable. Setup meets by 0.008 ns at the slow corner,
-hold by 0.033 ns, and clock pin slew is 124.6 ps against 150 ps. Every own check passes, and `make handoff`
-collected 77 files from the run (`runs/r25_handoff/`). r25's final database and netlist have the same sha256 as
-those of r24 (`runs/r22_closure_runs.rst`), the run that wrote the record in `runs/signoff.csv`.
+**Status: release 1.1, signed off by the release run r27; release 1.0 stays signed off by r25.** RTL freeze is
+declared: from run r07 on, an RTL change needs a reason from a report, a review or a failing test, and
+`doc/design_review.rst` gives it for each (rows C1 to C10 for the latest). Release 1.1 adds the scan capture mode
+(row C10) and changes no RTL and no cell of the layout: release 1.0 already met capture timing at every corner
+(run r26, `runs/r26_capture_timing.rst`). Run r27 (`runs/r27_release_1_1.rst`) is `make signoff` with `--release`
+from a clean checkout of commit fe4c6a8 with an empty build folder, which rebuilds release 1.0 and signs off both
+configurations, lodicule_m13 and lodicule_m13-capture, followed by `make handoff` for each release. The flow reached
+the GDS and views in 1 hour 29 minutes on 8 threads, and both sign-off runs ended SIGNOFF PASS with nothing open.
+Setup meets by 0.008 ns at the slow corner, hold by 0.033 ns in every mode, capture among them, and clock pin slew
+is 124.6 ps against 150 ps. Every own check passes. r27's final database has the sha256 of r25's and r24's.
 
 Since r18 the RTL captures the transmit store words straight from the macro pins (commit 553e332), and the flow has
 one site of placement padding beside every cell, which removed the detours in the receive column that had cost r18
@@ -40,7 +41,8 @@ routed database before the ECO reads -0.550 ns, short of the aim of -0.15 ns, so
 | Standard cells | about 31,000 planned | 51,812 at synthesis (47,114 without buffers and ties) at VISIT_BITS = 2 | r01, r25 |
 | Utilization | 52% fixes the core | 52.69% at the floorplan, core 1,935.36 um, die 2,661.12 um (die area 7,081,560 um2, the goal's limit); 61.93% final | r07, r25 |
 | Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.008 ns (r18: -0.307 ns) | r25 |
-| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r25 |
+| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r25, r27 |
+| Scan capture (release 1.1), setup and hold at every corner | WNS >= 0, no endpoint between registers excepted | setup +9.782 ns, hold +0.033 ns; 0 failing endpoints, the worst path between two clock trees +0.041 ns | r26, r27 |
 | Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r25 |
 | Crossings, equivalence, RTL against netlist, structure | pass | pass | r25 |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over (r18: 3 pins over 300 fF) | r25 |
@@ -85,18 +87,23 @@ The test command, which `.ci/run` calls on every landing:
 
 It runs the model's self-test and checks that the committed vectors equal a fresh generation, builds the documents,
 runs `signoff run signoff/lodicule_m13.toml --only lock,design,bench,coverage,mutants`, takes the flow through global
-placement with its constraint and macro checks (`make ci-place`), runs `signoff run --early` on the placed database
-and holds it to the floorplan and scan targets (`make check-floorplan`). Last, it runs the routing-layer check on
+placement with its constraint and macro checks in the func, shift and capture modes (`make ci-place`), runs
+`signoff run --early` on the placed database and holds it to the floorplan and scan targets (`make check-floorplan`). Last, it runs the routing-layer check on
 copies of the placed database (`make check-routing-layers-cases`), where the copy with a TopVia1 and a TopMetal1 wire
 must fail, and the pad list check on the committed list and on nine changed copies of the list or the pinout
-(`make check-pad-list-cases`), each of which must fail.
+(`make check-pad-list-cases`), each of which must fail, and the capture gate on its own report sets
+(`make check-capture-gate-cases`), where the good set must pass and six bad ones fail.
 
-`make signoff` rebuilds every stage from a clean checkout to the GDS and runs the sign-off command and the project's
-own checks (`make own-checks`). On 8 threads, with nothing else running, the flow takes about 1 hour 31 minutes to
-the views, the sign-off run with `--release` about 34 minutes and the own checks about 4 minutes (r25). A run
-without `--release` also runs the kit's extra DRC rules and took 72 minutes beside a CI run (r24). They run outside
-CI. `SIGNOFF_ARGS=--release` holds the run to the release bars and compares its figures with `runs/signoff.csv`;
-`SIGNOFF_ARGS=--record` writes that file instead, and the command takes only one of the two in a run.
+`make signoff` rebuilds every stage from a clean checkout to the GDS and views, runs the capture stage of release
+1.1 (`make capture-eco`), then the sign-off command on both configurations side by side, lodicule_m13 (release 1.0)
+and lodicule_m13-capture (release 1.1), and last the project's own checks (`make own-checks`) on the one layout that
+both name. It fails if either sign-off run or any own check fails. SIGNOFF_JOBS sets the jobs of each sign-off run
+(default THREADS). On 8 threads, with nothing else running, the flow takes about 1 hour 29 minutes to the views, the
+capture stage under 2 minutes, the two sign-off runs with `--release` side by side at 4 jobs each about 62 minutes,
+and the own checks about 4 minutes (r27). A run without `--release` also runs the kit's extra DRC rules and took 76
+minutes for lodicule_m13-capture alone, at 7 jobs beside other runs (r26). They run outside CI. `SIGNOFF_ARGS=--release` holds both runs to the release bars and compares their figures with
+`runs/signoff.csv`; `SIGNOFF_ARGS=--record` writes that file instead, the two runs then one after the other, and the
+command takes only one of the two in a run.
 
 | make target | what it does |
 |---|---|
@@ -109,7 +116,10 @@ CI. `SIGNOFF_ARGS=--release` holds the run to the release bars and compares its 
 | `check-routing-layers-cases` | the routing-layer check on copies of the placed database: unchanged, with legal wiring, with wiring above Metal5 and cut short, the last two of which must fail (in CI) |
 | `pad-list` | `doc/pad_list.rst` from the final database: the 79 pads in ring order with cell, signal, direction, function in each mode and bond pad centre, held to the pinout of `doc/interface.rst`, `doc/specification.rst` and the pad plan in `flow/settings.tcl` |
 | `check-pad-list-cases` | the pad list check on the committed list and on changed copies, which must fail (in CI) |
-| `handoff` | the hand-off in build/handoff, described below |
+| `capture-eco` | the capture stage of release 1.1 (`eco/capture.mk`): capture timing of the final layout at each corner by clock tree, the gate that stops on any miss, and the views with the capture SDC in build/capture/views |
+| `capture-signoff` | the sign-off command on release 1.1 alone |
+| `check-capture-gate-cases` | the capture gate on a good report set and six bad ones, which must fail (in CI) |
+| `handoff` | the hand-off in build/handoff, or with `HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1, described below |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |
 
@@ -118,11 +128,14 @@ A stage is redone when the content of its inputs changes, not their dates. `THRE
 
 ## Hand-off
 
-`make handoff` collects the hand-off of a finished run in build/handoff. It reads the final layout in build/flow,
-the sign-off output in build/signoff/lodicule_m13 and the own checks in build/own, and runs no flow stage
-(`FLOW_OUT`, `SIGNOFF_OUT`, `CHECK_OUT` and `HANDOFF_DIR` point it elsewhere). views/ holds the GDS with fill and
+`make handoff` collects the hand-off of release 1.0 from a finished run in build/handoff, and
+`make handoff HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1. It reads the final layout in
+build/flow, the views in build/flow/views (release 1.1: build/capture/views, with the capture SDC), the sign-off
+output in build/signoff/lodicule_m13 (release 1.1: build/signoff/lodicule_m13-capture) and the own checks in
+build/own, and runs no flow stage (`FLOW_OUT`, `SIGNOFF_OUT`, `HANDOFF_CHECKS_FROM` and `HANDOFF_DIR` point it
+elsewhere). views/ holds the GDS with fill and
 seal ring, the abstract LEF, the netlist that the sign-off judged, Liberty and SPEF for each corner and the SDC of
-each mode. timing/ holds for each mode and corner the sign-off's items, a summary, the 20 worst setup and hold paths
+each mode (func and shift; release 1.1 adds capture). timing/ holds for each mode and corner the sign-off's items, a summary, the 20 worst setup and hold paths
 and the port budgets, from an OpenSTA session on that netlist with the kit's Liberty. ir/ holds the drop of each
 rail with its map, and power/, drc/ and lvs/ the sign-off's results. pad_list.rst is the pad list of the final
 database. The MBIST and scan shift simulations run again on the hand-off netlist, and their results record its
@@ -142,14 +155,17 @@ corner, the IR drop of each rail with its map, the power report, the DRC and LVS
 the pad list, the MBIST and scan shift logs on the hand-off netlist and the results of the own checks: 77 files,
 476.7 MB. Its manifest, IR maps and report excerpts are committed in `runs/r25_handoff/`, the views are not.
 
-To rebuild it, clone the repository at commit 6f71b35 or later, make build/ an empty folder (or a link to one),
+To rebuild it as r25 did, clone the repository at commit 6f71b35, make build/ an empty folder (or a link to one),
 and run:
 
     make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS=--release
     make handoff PAD_LIST_RUN=r25
 
-At 8 threads the flow repeats exactly: r25 gave the final database and netlist of r24, made in another clone, with
-the same sha256 (5d6591c5... and 5c5a5497...). The GDS and SPEF files differ from run to run only in their date
+At fe4c6a8 and later, `make signoff` rebuilds release 1.0 the same way and signs off release 1.1 beside it, and
+`make handoff` still collects release 1.0 (r27 did both).
+
+At 8 threads the flow repeats exactly: r25 and r27 gave the final database and netlist of r24, each made in another
+clone, with the same sha256 (5d6591c5... and 5c5a5497...). The GDS and SPEF files differ from run to run only in their date
 stamps. Runs repeat exactly only at a fixed thread count; at another count the layout may differ, and the record
 check may fail.
 
@@ -159,19 +175,78 @@ reasons in `doc/integration.rst` (What is still open) and `runs/r25_release_1_0.
 
 - setup has 0.008 ns to spare at the slow corner, and the routed database before the ECO reads -0.550 ns against
   the aim of -0.15 ns;
-- only scan shift is timed and simulated: no capture mode, and no ATPG patterns;
+- only scan shift is timed and simulated: no capture mode, and no ATPG patterns (release 1.1 times capture; it is
+  still not simulated, and no ATPG patterns exist);
 - the pad-ring supplies, the pads' current and simultaneous switching of the outputs were not analysed;
 - the release run's DRC left out the kit's extra rules, as the sign-off command does for a release of over 10,000
   cells; they ran in r24 on the same GDS, date stamps aside, and found no violation;
 - clock tree nets with antenna diodes are over fanout 8 by OpenSTA's count, which the sign-off command does not
   use.
 
+## Release 1.1
+
+Release 1.1 adds the scan capture mode to release 1.0 and changes nothing in its layout. In capture (`test_mode` 1,
+`scan_en` 0) every flop runs on the `clk_core` pad through the test clock multiplexers, so the paths between the
+core, telecom bus and SPI clock trees, which functional mode bounds as crossings with no hold check, are paths of one
+clock. Release 1.0 timed and simulated only shift.
+
+What changed:
+
+- `constraints/capture.sdc`: `test_mode` 1 and `scan_en` 0 by case analysis, one clock `clk_capture` of 40 ns on the
+  `clk_core` pad, the tester budgets of shift on the bus and SPI pins, and the resets as in shift. Every path between
+  the trees is timed for setup and hold; the only hold exceptions are the two resets and `irq_n`, as in shift, which
+  the sign-off command's form for asynchronous inputs and unclocked outputs asks for. `make ci-place` reads it in CI.
+- `signoff/lodicule_m13_capture.toml` (lodicule_m13-capture): the same locked limits, with modes func, shift and
+  capture and the capture port budgets. The locked limits now hold `clk_capture` at 40 ns in mode capture, as an
+  optional entry, so release 1.0's configuration is unchanged.
+- `eco/`: `make capture-eco` times release 1.0's final layout in every mode at the slow, typical and fast corners,
+  each corner in a session of its own on its extraction, with the failing endpoints counted by source and
+  destination tree (`eco/capture_report.tcl`). `eco/capture_gate.py` then decides. Release 1.0 meets capture at
+  every corner (run r26, `runs/r26_capture_timing.rst`): capture hold is +0.033 ns, the worst path between two trees
+  +0.041 ns (SPI to core, fast corner), and no endpoint fails. The timer times both the D and the scan input of each
+  scan flop whatever `scan_en` holds, so shift mode had already timed and repaired the same paths. The ECO therefore
+  adds no cell and reroutes no net, and a layout that missed would stop the stage, since no repair stage is written.
+  The stage writes the capture SDC beside copies of release 1.0's views in build/capture/views.
+- lodicule_m13-capture names release 1.0's own database and GDS, so it has no `[frozen]` table: the sign-off command
+  stops a `[frozen]` check whose start equals the final layout ("frozen.start is the final layout itself", r26).
+- `make signoff` signs off both configurations, and `make handoff HANDOFF_RELEASE=1.1` collects release 1.1.
+
+Release 1.1 is signed off by run r27 (`runs/r27_release_1_1.rst`): `make signoff` with `--release` from a clean
+checkout of commit fe4c6a8 with an empty build folder. Both sign-off runs ended SIGNOFF PASS, lodicule_m13 with
+30 checks passed and lodicule_m13-capture with 30, each with its record among them and nothing open,
+and every own check passed. r27 rebuilt release 1.0's final database with r25's sha256 (5d6591c5...). The figures
+of release 1.1 in the targets table come from r27; its capture figures are:
+
+| figure (release 1.1, r27) | slow | typical | fast |
+|---|---|---|---|
+| capture setup slack, worst (output to `ds1_drop_data[0]`) | +9.782 ns | +13.661 ns | +15.645 ns |
+| capture hold slack, worst | +0.045 ns | +0.044 ns | +0.033 ns |
+| worst capture hold between two clock trees | +0.228 ns | +0.133 ns | +0.041 ns |
+| failing capture endpoints, setup and hold | 0 | 0 | 0 |
+| func setup and hold slack | +0.008, +0.045 ns | +2.699, +0.044 ns | +3.084, +0.033 ns |
+| shift setup and hold slack | +9.782, +0.045 ns | +13.661, +0.044 ns | +15.645, +0.033 ns |
+
+Cells added 0, nets rerouted 0; DRC 0, LVS 25 of 25, antenna 0, IR 1.06% at 117.3 mW, decap 331.6 pF, spares
+2.66% and the routing layers as in release 1.0, on the same files. The hand-off of release 1.1
+(`make handoff HANDOFF_RELEASE=1.1`) adds the capture SDC to the views and the capture timing of each corner, and
+reruns MBIST and scan shift on its netlist: 96 files, 478.6 MB, verdict PASS (`runs/r27_handoff_1_1/`).
+
+To rebuild release 1.1, clone the repository at commit fe4c6a8 or later, make build/ an empty folder (or a link to
+one), and run:
+
+    make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release
+    make handoff HANDOFF_RELEASE=1.1 PAD_LIST_RUN=r27
+
+The same `make signoff` rebuilds and signs off release 1.0, whose hand-off `make handoff PAD_LIST_RUN=r27` collects.
+Still open for release 1.1: capture is timed, not simulated, and no ATPG patterns exist; the other open items of
+release 1.0 above stand.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 3 and the IHP SG13G2 PDK under
 `$PDK_ROOT`. None of the kit's files are copied into the repository. The versions that made release 1.0 are listed in
-`runs/r25_release_1_0.rst`.
+`runs/r25_release_1_0.rst`; release 1.1 (r27) was made with the same versions.
 
 ## Repository
 
@@ -181,9 +256,10 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 
 | tb/ | the self-checking top-level testbench, driving the pads only |
 | model/ | the bit-exact Python reference model and the generator of tests/cases |
 | tests/ | generated vectors (cases), unit benches of the engines (unit), netlist and four-state benches (gate, rtl) |
-| constraints/ | SDC by mode: func and shift |
+| constraints/ | SDC by mode: func, shift and capture (release 1.1) |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, GDS, ECO and view scripts |
 | scripts/ | the floorplan check, the project's own sign-off checks, the pad list and the hand-off collection |
-| signoff/ | the sign-off configuration and the locked limits |
+| eco/ | the capture stage of release 1.1: capture timing by clock tree, the gate that decides the ECO, the capture SDC view, and its make rules |
+| signoff/ | the sign-off configurations of release 1.0 (lodicule_m13) and release 1.1 (lodicule_m13-capture) and the locked limits |
 | doc/ | specification, interface, integration notes, pad list and design review |
 | runs/ | run table, run records, the sign-off record, the layout picture and the hand-off's manifest and excerpts |

@@ -15,7 +15,8 @@ another build ran for five minutes at the start, at low priority):
 command with ``--release`` on lodicule_m13 (release 1.0) and lodicule_m13-capture (release 1.1) side by side, 4 jobs
 each, and then the own checks. ``--release`` compares each run's main figures with ``runs/signoff.csv``: release
 1.0's rows were written by r24, and release 1.1's by r26 in a run of its own (``runs/r26_capture_timing.rst``),
-since the command refuses ``--release`` together with ``--record``.
+since the command refuses ``--release`` together with ``--record``. The commits after fe4c6a8 that record r27
+change only README, ``doc/`` and ``runs/``.
 
 Run times
 ---------

@@ -215,7 +215,8 @@ Release 1.1 is signed off by run r27 (`runs/r27_release_1_1.rst`): `make signoff
 checkout of commit fe4c6a8 with an empty build folder. Both sign-off runs ended SIGNOFF PASS, lodicule_m13 with
 30 checks passed and lodicule_m13-capture with 30, each with its record among them and nothing open,
 and every own check passed. r27 rebuilt release 1.0's final database with r25's sha256 (5d6591c5...). The figures
-of release 1.1 in the targets table come from r27; its capture figures are:
+of release 1.1 in the targets table come from r27, made from commit fe4c6a8; the commits after it that record r27
+change only README, `doc/` and `runs/`. Its capture figures are:
 
 | figure (release 1.1, r27) | slow | typical | fast |
 |---|---|---|---|

@@ -23,7 +23,7 @@ model-test:
 model-cases-check:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --out build/model/cases
-	diff -r -x routing_layers -x pad_list -x capture_gate tests/cases build/model/cases
+	diff -r -x routing_layers -x pad_list -x capture_gate -x eco_checks tests/cases build/model/cases
 
 # Documents build without a message
 docs:
@@ -40,6 +40,9 @@ include flow/backend.mk
 include flow/pad_list.mk
 include flow/handoff.mk
 include eco/capture.mk
+include eco/plm_checks.mk
+include eco/plm_function.mk
+include eco/plm.mk
 
 # Early constraint check on the placed database
 early: place
@@ -56,30 +59,40 @@ ci-function:
 ci:
 	bash .ci/run
 
-# Release 1.0 and release 1.1: every stage from the RTL to the GDS and views, then the capture ECO (eco/capture.mk),
-# then the sign-off command on release 1.0 (lodicule_m13) and on release 1.1 (lodicule_m13-capture) side by side,
-# each with SIGNOFF_JOBS jobs (one after the other with --record, since both write the record), then the project's
-# own checks. The capture ECO changed nothing, so release 1.1's
-# layout is release 1.0's files and the own checks' results hold for both. SIGNOFF_ARGS go to both sign-off runs:
-# --release for a release; --record writes both configurations' figures to runs/signoff.csv.
+# Releases 1.0, 1.1 and 1.2: every stage from the RTL to the GDS and views, the capture ECO (eco/capture.mk) and
+# the PLM ECO (eco/plm.mk), then the sign-off command on lodicule_m13, lodicule_m13-capture and lodicule_m13-plm,
+# side by side with SIGNOFF_JOBS jobs each (one after the other with --record, since each writes the record), then
+# the project's own checks on release 1.0's layout, which release 1.1 shares, and on release 1.2's. SIGNOFF_ARGS go
+# to every sign-off run: --release for a release; --record writes the configurations' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CONFIGS := $(CONFIG) $(CAPTURE_CONFIG) $(PLM_CONFIG)
 # Each command's status waits in a file while the later steps run, so that the lines with $(MAKE), which even
 # 'make -n' executes, hold no sign-off run.
-SIGNOFF_STATUS := $(FLOW_OUT)/signoff.status
-CAPTURE_STATUS := $(FLOW_OUT)/signoff_capture.status
 signoff: gds views
-	rm -f $(SIGNOFF_STATUS) $(CAPTURE_STATUS)
+	rm -f $(FLOW_OUT)/signoff_*.status
 	$(MAKE) capture-eco
-	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_OUT)/signoff.log 2>&1 & \
-		pid=$$!; $(if $(findstring --record,$(SIGNOFF_ARGS)),wait $$pid; echo $$? > $(SIGNOFF_STATUS);) \
-		signoff run $(CAPTURE_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-			> $(FLOW_OUT)/signoff_capture.log 2>&1; echo $$? > $(CAPTURE_STATUS); \
-		$(if $(findstring --record,$(SIGNOFF_ARGS)),,wait $$pid; echo $$? > $(SIGNOFF_STATUS);) \
-		cat $(FLOW_OUT)/signoff.log $(FLOW_OUT)/signoff_capture.log
+	$(MAKE) plm-eco plm-gds plm-views plm-timing plm-synth
+	for config in $(SIGNOFF_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		vars="-D flow=$(FLOW_OUT)"; test $$config = $(PLM_CONFIG) && vars="$$vars -D plm=$(PLM_OUT)"; \
+		signoff run $$config $$vars -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+			> $(FLOW_OUT)/signoff_$$name.log 2>&1 & \
+		pid=$$!; \
+		$(if $(findstring --record,$(SIGNOFF_ARGS)),wait $$pid; echo $$? > $(FLOW_OUT)/signoff_$$name.status;,\
+			echo $$pid > $(FLOW_OUT)/signoff_$$name.pid;) \
+	done; \
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),,for config in $(SIGNOFF_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		wait $$(cat $(FLOW_OUT)/signoff_$$name.pid); echo $$? > $(FLOW_OUT)/signoff_$$name.status; \
+	done;) \
+	for config in $(SIGNOFF_CONFIGS); do cat $(FLOW_OUT)/signoff_$$(basename $$config .toml).log; done
 	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final
-	@status=$$(cat $(SIGNOFF_STATUS)); test "$$status" = 0 || { echo "signoff run of $(CONFIG) exited with $$status"; exit 1; }
-	@status=$$(cat $(CAPTURE_STATUS)); test "$$status" = 0 || { echo "signoff run of $(CAPTURE_CONFIG) exited with $$status"; exit 1; }
+	$(MAKE) own-checks-plm
+	@for config in $(SIGNOFF_CONFIGS); do \
+		status=$$(cat $(FLOW_OUT)/signoff_$$(basename $$config .toml).status); \
+		test "$$status" = 0 || { echo "signoff run of $$config exited with $$status"; exit 1; }; \
+	done
 
 clean:
-	rm -rf build/flow build/signoff build/capture build/own
+	rm -rf build/flow build/signoff build/capture build/own build/plm build/own_plm

@@ -188,8 +188,9 @@ testbench build does not enable them.
        ``+test=vectors +cases=ds3_lof``: DS3 1 loses frame after every DS2 has framed, and the DS2 status and F-bit
        counters of DS3 0 and 2 are read at the end.
 
-Rows C1 to C10 come from the layouts of r15 to r26 and from the reference model, after RTL freeze. Each RTL change
-among them has the failing case in its row as its reason.
+Rows C1 to C10 come from the layouts of r15 to r26 and from the reference model, after RTL freeze, and row C11
+from the payload label rule of ITU-T G.806 after release 1.1. Each RTL change among them has the failing case in
+its row as its reason.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +289,64 @@ among them has the failing case in its row as its reason.
      - r26: release 1.0 meets capture at every corner (hold +0.033 ns, the worst path between trees +0.041 ns),
        since shift mode had already timed and repaired the same paths, so no cell was added. r27: SIGNOFF PASS
        with ``--release`` for both configurations from a clean checkout.
+
+   * - C11
+     - Release 1.0's demapper declares PLM after 5 SPEs of any C2 other than 0x04. A path terminating equipment
+       must take 0x01 (equipped, non-specific) as a match for any expected label, so a DS3 from an older mapper
+       that sends 0x01 raised PLM and, through the RDI-P request, a false remote defect upstream.
+     - high
+     - Release 1.2: ``plm_seen`` is false for 0x04 and 0x01, and ID reads 0x4D130102, as a patch in ``eco/plm/``
+       and a metal-only ECO on release 1.0's layout from two spare mux2 cells (``eco/plm_eco.tcl``).
+     - Vector case ``c2_equipped`` in the bench of lodicule_m13-plm (CI), which fails on release 1.0's RTL on its
+       PLM reads alone (``make check-plm-mustfail``, CI). r28: equivalence of the ECO's netlist with the patched
+       RTL and gate simulation of the case in the sign-off run.
+
+Rows E1 to E5 come from the review of the release 1.2 plan, before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change taps bits 0 and 2 of ``head_byte``, whose nets also feed the DS3 bit stream, C3 and BIP paths,
+       and a plain incremental route moves neighbours and clock trunks. With setup at +0.008 ns and no sizing
+       allowed, a metal-only ECO can't buy slack back.
+     - high
+     - Every other net's wiring is held: the touched nets are routed in a scratch session in which the rest are
+       special nets, and only their wires are copied back. Taps are the existing buffer outputs next to the gate,
+       the spares the nearest free ones, and ``nets_rerouted`` is a goal of the configuration.
+     - ``make plm-timing`` (``eco/plm_compare.py``): every endpoint's slack against release 1.0, by group, in each
+       mode at each corner. r28 record run.
+   * - E2
+     - The bench reads vectors from the root's ``tests/cases``, so a case that exists only in the patched copy
+       reads as missing there.
+     - medium
+     - The bench takes the vector folder from ``CASES_DIR``, which the copy's design file sets.
+     - ``make plm-bench`` in CI (the sign-off bench of lodicule_m13-plm).
+   * - E3
+     - Release 1.0's spare check fails any used spare, and counting used spares as free would let any ECO pass.
+     - high
+     - ``scripts/checks/spares_eco.tcl`` tells free from used by their connections, holds the used ones to the
+       change list, and checks the free share and the reach of each kind of free cell. The four-state run takes
+       the copy's RTL.
+     - ``make own-checks-plm``, with bad copies of the database in ``make check-eco-cases``.
+   * - E4
+     - On release 1.0 the new case would fail at the ID read of ``power_up`` whatever C2 does, and the watchdog of
+       a one-case vector run is shorter than the case.
+     - medium
+     - The must-fail run expects release 1.0's ID (``RELEASE_1_0_ID``) and requires that its only errors are the
+       case's PLM reads, and the case has its own watchdog.
+     - ``make check-plm-mustfail`` in CI.
+   * - E5
+     - An ``except`` entry on the spares in ``[frozen]`` would hide a spare that was swapped or moved.
+     - low
+     - No ``except`` entry. The spares keep their masters and places, so ``base_layers`` and ``placement`` hold.
+     - The ``frozen`` check of r28 and of the release run.
 
 Two smaller points were taken into the plan without a row: the scan flop count is about 10,000 (eight chains of
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the

@@ -229,7 +229,7 @@ A board brings the chip up as follows:
    ``clk_core`` and ``clk_tb``.
 #. Hold ``rst_n`` low for its minimum length with both clocks running, then release it. ``tb_rst_n`` may stay high,
    because ``rst_n`` resets the telecom bus domain too.
-#. Read ID (0x0000), which returns 0x4D130100.
+#. Read ID (0x0000), which returns 0x4D130100 or 0x4D130102 (see `Revisions`_).
 #. Write the transmit controls (TX_DS3_CTRL, TX_J1) and set TB_CONFIG.STS_ADD_EN, which leaves reset with all three
    STS-1s off the add bus.
 #. Start the DS1 add bus once it accepts bytes (table above) and send C1 pulses on the telecom bus.
@@ -238,6 +238,31 @@ A board brings the chip up as follows:
 
 The receive side needs time to frame. In the top-level testbench the traffic was up 0.7 to 1.2 ms after any reset,
 DS3 framing and DS1 lock included, so a test program should wait at least that long before it judges traffic.
+
+Revisions
+~~~~~~~~~
+
+Software tells the silicon revisions apart by the ID register (0x0000). PART (bits 31:16) reads 0x4D13 on every
+revision, and the revision is MAJOR (bits 15:8) and MINOR (bits 7:0). Software should check PART first and then
+compare the whole revision, not single bits of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Release
+     - ID
+     - Difference
+   * - 1.0, 1.1
+     - 0x4D130100
+     - Release 1.1 is the same silicon, signed off for scan capture as well.
+   * - 1.2
+     - 0x4D130102
+     - C2 0x01 (equipped, non-specific) counts as a match for PLM, so such a path raises no PLM.
+
+On release 1.0 silicon a path whose C2 is 0x01 raises PLM after 5 SPEs, and with it RDI-P towards the far end.
+Software that has to carry such paths on that silicon can mask the PLM interrupt of the STS-1 (INT_MASK0 bit
+8d+5), but the RDI-P that the chip sends can't be suppressed.
 
 Test
 ----

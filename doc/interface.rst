@@ -410,8 +410,8 @@ Global registers
      - 7:0
      - MINOR
      - RO
-     - 0x00
-     - Design revision, minor.
+     - 0x00, 0x02
+     - Design revision, minor. 0x00 in release 1.0 (and 1.1, the same silicon), 0x02 in release 1.2.
    * - 0x0001
      - SOFT_RESET
      - 0
@@ -661,7 +661,8 @@ of their STS-1, every third core cycle.
      - PLM
      - RO
      - 0
-     - Payload label mismatch on STS-1 #(d+1).
+     - Payload label mismatch on STS-1 #(d+1). Release 1.2 takes C2 0x01 as a match and release 1.0 does not
+       (specification, STS-1).
    * -
      -
      - 2

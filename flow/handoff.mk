@@ -2,12 +2,17 @@
 # Every step reruns, into an emptied folder, and the manifest is written last.
 # HANDOFF_RELEASE=1.0 (the default) collects release 1.0 into build/handoff; HANDOFF_RELEASE=1.1 collects release
 # 1.1 into build/handoff_1_1, with the views of build/capture/views, the capture mode's SDC and timing among them,
-# and the sign-off output of lodicule_m13-capture.
+# and the sign-off output of lodicule_m13-capture. HANDOFF_RELEASE=1.2 collects the PLM ECO's layout and views from
+# build/plm into build/handoff_1_2, with the ECO's change list, the mask list and the slack comparison.
 
 FLOW_OUT ?= build/flow
 HANDOFF_RELEASE ?= 1.0
 # Release 1.1's layout is release 1.0's (the capture ECO changed nothing), with the capture SDC among its views.
 HANDOFF_CHECKS_FROM := build/own
+HANDOFF_FINAL := $(FLOW_OUT)/final/lodicule_m13
+HANDOFF_OWN := clocks decap fourstate routing_layers spares utilization
+HANDOFF_ECO :=
+HANDOFF_MBIST_ID := 4D130100
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_VIEWS_DIR := $(FLOW_OUT)/views
 SIGNOFF_OUT ?= build/signoff/lodicule_m13
@@ -18,8 +23,18 @@ HANDOFF_VIEWS_DIR := build/capture/views
 SIGNOFF_OUT ?= build/signoff/lodicule_m13-capture
 HANDOFF_DIR ?= build/handoff_1_1
 HANDOFF_MODES := func shift capture
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_VIEWS_DIR := build/plm/views
+SIGNOFF_OUT ?= build/signoff/lodicule_m13-plm
+HANDOFF_DIR ?= build/handoff_1_2
+HANDOFF_MODES := func shift capture
+HANDOFF_CHECKS_FROM := build/own_plm
+HANDOFF_FINAL := build/plm/final/lodicule_m13
+HANDOFF_OWN := clocks decap fourstate routing_layers spares_eco utilization mask_list eco_diff
+HANDOFF_ECO := build/plm/final/change_list.txt build/plm/reports/timing_compare.txt
+HANDOFF_MBIST_ID := 4D130102
 else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_RUNS ?= $(HANDOFF_DIR)_runs
 HANDOFF_JOBS ?= 3
@@ -28,8 +43,6 @@ HANDOFF_STA := sta -no_splash -threads 1 -exit
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RAILS := VDD VSS
-HANDOFF_OWN := clocks decap fourstate routing_layers spares utilization
-HANDOFF_FINAL := $(FLOW_OUT)/final/lodicule_m13
 HANDOFF_NETLIST := $(HANDOFF_DIR)/views/lodicule_m13.v
 
 # Inputs
@@ -39,7 +52,7 @@ HANDOFF_INPUTS := $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).odb $(addprefix $(HANDOF
 	$(FLOW_OUT)/reports/scan_chains.txt $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/layout/final.v \
 	$(SIGNOFF_OUT)/power/instances.tsv \
 	$(foreach rail,$(HANDOFF_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log $(SIGNOFF_OUT)/ir/$(rail).voltage.csv) \
-	$(foreach check,$(HANDOFF_OWN),$(HANDOFF_CHECKS_FROM)/$(check)/result.txt)
+	$(foreach check,$(HANDOFF_OWN),$(HANDOFF_CHECKS_FROM)/$(check)/result.txt) $(HANDOFF_ECO)
 
 # Contents
 HANDOFF_TIMING := signoff.txt summary.txt setup.rpt hold.rpt ports.rpt sta.log
@@ -49,7 +62,7 @@ HANDOFF_FILES := $(addprefix views/,lodicule_m13.gds lodicule_m13.v $(HANDOFF_VI
 	pad_list.rst power/summary.txt power/instances.tsv drc/summary.txt lvs/summary.txt signoff/report.json signoff/verdict.txt \
 	$(addprefix checks/mbist/,result.txt clean.log mbist_tb_compile.log) \
 	$(addprefix checks/scan/,result.txt scan_shift.log chains.txt scan_shift_tb_compile.log) \
-	$(foreach check,$(HANDOFF_OWN),checks/$(check)/result.txt)
+	$(foreach check,$(HANDOFF_OWN),checks/$(check)/result.txt) $(addprefix eco/,$(notdir $(HANDOFF_ECO)))
 
 .PHONY: handoff handoff-collect handoff-timing handoff-ir handoff-checks
 
@@ -62,7 +75,7 @@ handoff-collect:
 	@test -e $(HANDOFF_VIEWS_DIR)/views.done || { echo "handoff: $(HANDOFF_VIEWS_DIR) has not passed its check (no views.done)"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_RUNS)
 	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/ir $(HANDOFF_DIR)/power $(HANDOFF_DIR)/signoff
-	$(HANDOFF_PYTHON) scripts/handoff/signoff_results.py --signoff $(SIGNOFF_OUT) --final $(FLOW_OUT)/final \
+	$(HANDOFF_PYTHON) scripts/handoff/signoff_results.py --signoff $(SIGNOFF_OUT) --final $(dir $(HANDOFF_FINAL)) \
 		--out $(HANDOFF_DIR) --modes $(HANDOFF_MODES)
 	cp $(HANDOFF_FINAL).gds $(addprefix $(HANDOFF_VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/views/
 	cp $(SIGNOFF_OUT)/layout/final.v $(HANDOFF_NETLIST)
@@ -70,6 +83,7 @@ handoff-collect:
 	cp $(SIGNOFF_OUT)/power/instances.tsv $(HANDOFF_DIR)/power/
 	for rail in $(HANDOFF_RAILS); do cp $(SIGNOFF_OUT)/ir/$$rail.log $(SIGNOFF_OUT)/ir/$$rail.voltage.csv $(HANDOFF_DIR)/ir/ || exit 1; done
 	for check in $(HANDOFF_OWN); do mkdir -p $(HANDOFF_DIR)/checks/$$check && cp $(HANDOFF_CHECKS_FROM)/$$check/result.txt $(HANDOFF_DIR)/checks/$$check/ || exit 1; done
+	$(if $(HANDOFF_ECO),mkdir -p $(HANDOFF_DIR)/eco && cp $(HANDOFF_ECO) $(HANDOFF_DIR)/eco/)
 	$(HANDOFF_PYTHON) scripts/pad_list.py --odb $(HANDOFF_FINAL).odb --out $(HANDOFF_DIR)/pad_list.rst \
 		--work $(HANDOFF_RUNS)/pad_list $(if $(PAD_LIST_RUN),--run $(PAD_LIST_RUN))
 
@@ -89,7 +103,8 @@ handoff-ir: handoff-timing
 
 # MBIST and scan shift on the hand-off netlist, beside the hand-off
 handoff-checks: handoff-ir
-	$(MAKE) --no-print-directory check-mbist CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_OUT=$(HANDOFF_RUNS)
+	$(MAKE) --no-print-directory check-mbist CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_MBIST_ID=$(HANDOFF_MBIST_ID) \
+		CHECK_OUT=$(HANDOFF_RUNS)
 	$(HANDOFF_PYTHON) scripts/handoff/record_check.py --run $(HANDOFF_RUNS)/mbist --bench mbist_tb \
 		--netlist $(HANDOFF_NETLIST) --out $(HANDOFF_DIR)/checks/mbist
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_ODB=$(HANDOFF_FINAL).odb \

@@ -7,6 +7,7 @@ CHECK_SPEF_DIR ?= $(CHECK_FINAL)
 CHECK_FLOORPLAN ?= $(or $(FLOW_OUT),build/flow)/floorplan.odb
 CHECK_SCAN_REPORT ?= $(or $(FLOW_OUT),build/flow)/reports/scan_chains.txt
 CHECK_OUT ?= build/own
+CHECK_MBIST_ID ?= 4D130100
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD := timeout 3600 openroad -no_init -no_splash -exit -threads 1
 
@@ -32,7 +33,7 @@ check-fourstate:
 	$(CHECK_PYTHON) scripts/checks/fourstate.py --out $(CHECK_OUT)/fourstate
 
 check-mbist:
-	$(CHECK_PYTHON) scripts/checks/mbist.py --netlist $(CHECK_NETLIST) --out $(CHECK_OUT)/mbist
+	$(CHECK_PYTHON) scripts/checks/mbist.py --netlist $(CHECK_NETLIST) --id $(CHECK_MBIST_ID) --out $(CHECK_OUT)/mbist
 
 check-utilization:
 	$(CHECK_PYTHON) scripts/checks/utilization.py --odb $(CHECK_ODB) --floorplan $(CHECK_FLOORPLAN) \

@@ -22,13 +22,14 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--out", default="build/own/mbist")
 parser.add_argument("--jobs", type=int, default=3)
+parser.add_argument("--id", default="4D130100", help="ID register value of the netlist's release, in hex")
 args = parser.parse_args()
 out = pathlib.Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 
 
 def one_run(binary, name, fault, expected):
-    plusargs = [] if fault is None else [f"+fault={fault}"]
+    plusargs = [f"+id={args.id}"] + ([] if fault is None else [f"+fault={fault}"])
     output = run_bench(binary, plusargs, out / f"{name}.log")
     failures = [line for line in output.splitlines() if line.startswith("MBIST FAIL")]
     read = re.search(r"^MBIST MBIST_FAIL ([0-9a-fA-F]{8}), expected ([0-9a-fA-F]{8})$", output, re.M)

@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import os
 import pathlib
 import re
 import sys
@@ -58,9 +59,12 @@ def write(path, lines):
 def main():
     report = json.loads((signoff / "report.json").read_text())
 
-    # The sign-off must have judged this run's database and GDS
+    # The sign-off must have judged this run's database and GDS. An ECO's configuration also names its start, which
+    # lies in another final folder.
     for name in ("lodicule_m13.odb", "lodicule_m13.gds"):
         keys = [key for key in report["inputs"] if key.endswith("final/" + name)]
+        if len(keys) > 1:
+            keys = [key for key in keys if os.path.normpath(key).endswith(os.path.normpath(str(final / name)))]
         if len(keys) != 1:
             raise HandoffError(f"{signoff}/report.json names no single final/{name} among its inputs")
         judged = report["inputs"][keys[0]]

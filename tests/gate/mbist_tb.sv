@@ -63,7 +63,9 @@ module mbist_tb;
   // 1, written back after every clock so that the next read sees it. Bit 17 is data output 4 of u_rx_hunt3 port B
   // held at 0, which port A never sees.
   int fault = -1;
+  logic [31:0] id_value = 32'h4D13_0100;
   initial void'($value$plusargs("fault=%d", fault));
+  initial void'($value$plusargs("id=%h", id_value));
 
   always @(negedge clk_core) begin
     if (fault == 18) dut.\u_core/u_cnt_ram.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[37][5] = 1'b1;
@@ -128,7 +130,7 @@ module mbist_tb;
     #3000;
 
     spi_read(REG_ID, data);
-    if (data !== 32'h4D13_0100) begin
+    if (data !== id_value) begin
       $display("MBIST FAIL: ID reads %h through the SPI pads", data);
       $finish;
     end

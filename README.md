@@ -92,18 +92,21 @@ placement with its constraint and macro checks in the func, shift and capture mo
 copies of the placed database (`make check-routing-layers-cases`), where the copy with a TopVia1 and a TopMetal1 wire
 must fail, and the pad list check on the committed list and on nine changed copies of the list or the pinout
 (`make check-pad-list-cases`), each of which must fail, and the capture gate on its own report sets
-(`make check-capture-gate-cases`), where the good set must pass and six bad ones fail.
+(`make check-capture-gate-cases`), where the good set must pass and six bad ones fail. For release 1.2 it runs
+`signoff run signoff/lodicule_m13_plm.toml --only lock,design,bench` on the patched copy (`make plm-bench`), the
+new vector case on release 1.0's RTL, which must fail on its PLM reads alone (`make check-plm-mustfail`), and the
+patched model's tests with its vectors against the patched ones (`make check-plm-cases`).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and views, runs the capture stage of release
-1.1 (`make capture-eco`), then the sign-off command on both configurations side by side, lodicule_m13 (release 1.0)
-and lodicule_m13-capture (release 1.1), and last the project's own checks (`make own-checks`) on the one layout that
-both name. It fails if either sign-off run or any own check fails. SIGNOFF_JOBS sets the jobs of each sign-off run
-(default THREADS). On 8 threads, with nothing else running, the flow takes about 1 hour 29 minutes to the views, the
-capture stage under 2 minutes, the two sign-off runs with `--release` side by side at 4 jobs each about 62 minutes,
-and the own checks about 4 minutes (r27). A run without `--release` also runs the kit's extra DRC rules and took 76
-minutes for lodicule_m13-capture alone, at 7 jobs beside other runs (r26). They run outside CI. `SIGNOFF_ARGS=--release` holds both runs to the release bars and compares their figures with
-`runs/signoff.csv`; `SIGNOFF_ARGS=--record` writes that file instead, the two runs then one after the other, and the
-command takes only one of the two in a run.
+1.1 (`make capture-eco`) and the PLM ECO of release 1.2 (`make plm-eco plm-gds plm-views plm-timing plm-synth`),
+then the sign-off command on the three configurations side by side, lodicule_m13 (release 1.0),
+lodicule_m13-capture (release 1.1) and lodicule_m13-plm (release 1.2), and last the project's own checks on release
+1.0's layout, which release 1.1 shares (`make own-checks`), and on release 1.2's (`make own-checks-plm`). It fails
+if any sign-off run or any own check fails. SIGNOFF_JOBS sets the jobs of each sign-off run (default THREADS).
+Times on 8 threads are given in the release sections below. A run without `--release` also runs the kit's extra DRC
+rules, which adds most of an hour to each configuration. They run outside CI. `SIGNOFF_ARGS=--release` holds every
+run to the release bars and compares its figures with `runs/signoff.csv`; `SIGNOFF_ARGS=--record` writes that file
+instead, the runs then one after the other.
 
 | make target | what it does |
 |---|---|
@@ -119,7 +122,17 @@ command takes only one of the two in a run.
 | `capture-eco` | the capture stage of release 1.1 (`eco/capture.mk`): capture timing of the final layout at each corner by clock tree, the gate that stops on any miss, and the views with the capture SDC in build/capture/views |
 | `capture-signoff` | the sign-off command on release 1.1 alone |
 | `check-capture-gate-cases` | the capture gate on a good report set and six bad ones, which must fail (in CI) |
-| `handoff` | the hand-off in build/handoff, or with `HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1, described below |
+| `plm-src` | the patched copy of release 1.2 in build/plm/src: rtl/, tb/, model/ and tests/cases/ with the patches of `eco/plm/`, and a design file that names the copy |
+| `plm-synth` | the copy synthesized by the frozen script into build/plm/synth, the netlist that the sign-off's equivalence compares with the ECO's |
+| `plm-eco` | release 1.2's ECO on release 1.0's final layout (`eco/plm.mk`): find, connect the spares, route the touched nets with every other wire held, check, extract and time; writes build/plm/final with the change list |
+| `plm-gds`, `plm-views` | release 1.2's GDS, a picture of the change, and its views with the SDC of the three modes |
+| `plm-timing` | every endpoint's setup and hold slack of release 1.2 against release 1.0, by mode, corner and group (`eco/plm_compare.py`); fails on a negative slack |
+| `plm-signoff`, `plm-bench` | the sign-off command on release 1.2 alone, and its bench on the patched RTL (in CI) |
+| `check-plm-mustfail`, `check-plm-cases` | the new case on release 1.0's RTL, which must fail on its PLM reads alone, and the patched model's tests and vectors (in CI) |
+| `plm-cases-patch` | regenerates `eco/plm/cases.patch` from the patched model |
+| `own-checks-plm` | release 1.2's own checks: spare use against the change list, the mask list against release 1.0's GDS, connections and rerouted nets against the change list, and the checks of `own-checks` on the ECO's files and the copy's RTL |
+| `check-eco-cases` | the three ECO checks on bad copies of a database and of a GDS, which must fail |
+| `handoff` | the hand-off in build/handoff, or with `HANDOFF_RELEASE=1.1` or `1.2` that of release 1.1 in build/handoff_1_1 or of release 1.2 in build/handoff_1_2, described below |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |
 
@@ -128,8 +141,10 @@ A stage is redone when the content of its inputs changes, not their dates. `THRE
 
 ## Hand-off
 
-`make handoff` collects the hand-off of release 1.0 from a finished run in build/handoff, and
-`make handoff HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1. It reads the final layout in
+`make handoff` collects the hand-off of release 1.0 from a finished run in build/handoff,
+`make handoff HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1, and `make handoff HANDOFF_RELEASE=1.2`
+that of release 1.2 in build/handoff_1_2, from build/plm, build/signoff/lodicule_m13-plm and build/own_plm, with the
+ECO's change list, the mask list and the slack comparison added. It reads the final layout in
 build/flow, the views in build/flow/views (release 1.1: build/capture/views, with the capture SDC), the sign-off
 output in build/signoff/lodicule_m13 (release 1.1: build/signoff/lodicule_m13-capture) and the own checks in
 build/own, and runs no flow stage (`FLOW_OUT`, `SIGNOFF_OUT`, `HANDOFF_CHECKS_FROM` and `HANDOFF_DIR` point it
@@ -257,10 +272,10 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 
 | tb/ | the self-checking top-level testbench, driving the pads only |
 | model/ | the bit-exact Python reference model and the generator of tests/cases |
 | tests/ | generated vectors (cases), unit benches of the engines (unit), netlist and four-state benches (gate, rtl) |
-| constraints/ | SDC by mode: func, shift and capture (release 1.1) |
+| constraints/ | SDC by mode: func, shift and capture (release 1.1, 1.2) |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, GDS, ECO and view scripts |
 | scripts/ | the floorplan check, the project's own sign-off checks, the pad list and the hand-off collection |
-| eco/ | the capture stage of release 1.1: capture timing by clock tree, the gate that decides the ECO, the capture SDC view, and its make rules |
-| signoff/ | the sign-off configurations of release 1.0 (lodicule_m13) and release 1.1 (lodicule_m13-capture) and the locked limits |
+| eco/ | the capture stage of release 1.1 (capture timing by clock tree, the gate that decides the ECO, the capture SDC view); the PLM ECO of release 1.2 (the patches in eco/plm/, the copy, the finder, edit, routing and finishing scripts, the slack comparison, the own checks' rules) and their make rules |
+| signoff/ | the sign-off configurations of release 1.0 (lodicule_m13), release 1.1 (lodicule_m13-capture) and release 1.2 (lodicule_m13-plm) and the locked limits |
 | doc/ | specification, interface, integration notes, pad list and design review |
 | runs/ | run table, run records, the sign-off record, the layout picture and the hand-off's manifest and excerpts |

@@ -420,3 +420,13 @@ something are beside this file.
      - 0
      - 2.306
      - r27
+   * - release 1.2 ECO on r25's layout, and the record of lodicule_m13-plm
+     - release 1.0 with the patches of eco/plm (PLM takes C2 0x01, ID 0x4D130102)
+     - SIGNOFF PASS for lodicule_m13-plm with --record; 2 spare mux2 cells used, 9 nets rerouted, no cell added or moved
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r28

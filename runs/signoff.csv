@@ -27,3 +27,17 @@ lodicule_m13-capture,setup_slack_ns,0.008493
 lodicule_m13-capture,synth_cells,51877
 lodicule_m13-capture,timed_endpoints,103379
 lodicule_m13-capture,wire_length_um,5.1624e+06
+lodicule_m13-plm,bench_ds3_mbps,134.217
+lodicule_m13-plm,cell_area_um2,1.42758e+06
+lodicule_m13-plm,core_area_um2,3.74562e+06
+lodicule_m13-plm,die_area_um2,7.08156e+06
+lodicule_m13-plm,excepted_endpoints,52375
+lodicule_m13-plm,exceptions,27
+lodicule_m13-plm,hold_slack_ns,0.033257
+lodicule_m13-plm,max_delays_ns,77
+lodicule_m13-plm,period_ns,7.4511
+lodicule_m13-plm,power_mw,117.291
+lodicule_m13-plm,setup_slack_ns,0.008493
+lodicule_m13-plm,synth_cells,51785
+lodicule_m13-plm,timed_endpoints,103379
+lodicule_m13-plm,wire_length_um,5.16308e+06

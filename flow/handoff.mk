@@ -30,8 +30,8 @@ HANDOFF_DIR ?= build/handoff_1_2
 HANDOFF_MODES := func shift capture
 HANDOFF_CHECKS_FROM := build/own_plm
 HANDOFF_FINAL := build/plm/final/lodicule_m13
-HANDOFF_OWN := clocks decap fourstate routing_layers spares_eco utilization mask_list eco_diff
-HANDOFF_ECO := build/plm/final/change_list.txt build/plm/reports/timing_compare.txt
+HANDOFF_OWN := clocks decap fourstate routing_layers spares_eco utilization eco_diff
+HANDOFF_ECO := build/plm/final/change_list.txt build/plm/reports/timing_compare.txt build/own_plm/mask_list/mask_list.txt
 HANDOFF_MBIST_ID := 4D130102
 else
 $(error HANDOFF_RELEASE is 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))

@@ -264,6 +264,13 @@ On release 1.0 silicon a path whose C2 is 0x01 raises PLM after 5 SPEs, and with
 Software that has to carry such paths on that silicon can mask the PLM interrupt of the STS-1 (INT_MASK0 bit
 8d+5), but the RDI-P that the chip sends can't be suppressed.
 
+Release 1.2 is release 1.0's layout with two spare mux2 cells wired into the logic and nine nets routed again. The
+die, pads, pin shapes, cells and their places, the clock tree and every layer above Metal5 are release 1.0's, so the
+abstract and the board timing stand. The masks that change are Metal1 to Metal5 and Via1 to Via4, all within a
+680 by 400 um area around the receive demapper and the register file (``eco/mask_list.txt`` of the hand-off). The
+worst setup and hold slack of every mode and corner are release 1.0's. The paths through the change keep 1.7 ns of
+setup at the slow corner.
+
 Test
 ----
 
@@ -544,7 +551,9 @@ Release 1.0 is signed off by run r25, ``make signoff`` with ``--release`` from a
 Release 1.1, the same layout with the scan capture mode signed off too, is signed off by run r27, ``make signoff``
 with ``--release`` from a clean checkout of commit fe4c6a8, whose sign-off runs of lodicule_m13 and
 lodicule_m13-capture both ended SIGNOFF PASS with none open, and the project's own checks and ``make handoff`` of
-each release passed. What remains open lies outside the sign-off checks:
+each release passed. Release 1.2, the PLM fix and ID 0x4D130102 as a metal-only ECO, is signed off by run r29 from a
+clean checkout of commit e1db6b3, with lodicule_m13-plm and the other two configurations at SIGNOFF PASS. What
+remains open lies outside the sign-off checks:
 
 * Scan capture is timed (release 1.1) but not simulated, and the hand-off holds no ATPG patterns, so the stuck-at
   coverage of the chains is unknown.

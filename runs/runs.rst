@@ -430,3 +430,13 @@ something are beside this file.
      - 0
      - 2.306
      - r28
+   * - release 1.2: clean checkout of e1db6b3, with --release for the three configurations
+     - release 1.0 with the patches of eco/plm
+     - SIGNOFF PASS for lodicule_m13, lodicule_m13-capture and lodicule_m13-plm, record among them; own checks of both layouts and the three hand-offs pass
+     - +0.008
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.306
+     - r29

@@ -11,16 +11,16 @@ bits of one channel per cycle in a fixed rotation.
 The routed chip of the release run r25, which r27 rebuilt with the same database: the pad ring with its bond pads, the two stacks of four macros at the south
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
-**Status: release 1.1, signed off by the release run r27; release 1.0 stays signed off by r25.** RTL freeze is
-declared: from run r07 on, an RTL change needs a reason from a report, a review or a failing test, and
-`doc/design_review.rst` gives it for each (rows C1 to C10 for the latest). Release 1.1 adds the scan capture mode
-(row C10) and changes no RTL and no cell of the layout: release 1.0 already met capture timing at every corner
-(run r26, `runs/r26_capture_timing.rst`). Run r27 (`runs/r27_release_1_1.rst`) is `make signoff` with `--release`
-from a clean checkout of commit fe4c6a8 with an empty build folder, which rebuilds release 1.0 and signs off both
-configurations, lodicule_m13 and lodicule_m13-capture, followed by `make handoff` for each release. The flow reached
-the GDS and views in 1 hour 29 minutes on 8 threads, and both sign-off runs ended SIGNOFF PASS with nothing open.
-Setup meets by 0.008 ns at the slow corner, hold by 0.033 ns in every mode, capture among them, and clock pin slew
-is 124.6 ps against 150 ps. Every own check passes. r27's final database has the sha256 of r25's and r24's.
+**Status: release 1.2, signed off by the release run r29; releases 1.0 and 1.1 are signed off by the same run,
+as by r25 and r27 before it.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
+a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C11 for the latest). Release
+1.1 adds the scan capture mode (row C10) and changes no cell of the layout (run r26). Release 1.2 takes C2 of 0x01
+as a match for PLM and reads ID 0x4D130102 (row C11), as a metal-only ECO on release 1.0's layout from two spare
+cells (run r28). Run r29 (`runs/r29_release_1_2.rst`) is `make signoff` with `--release` from a clean checkout of
+commit e1db6b3 with an empty build folder: it rebuilt release 1.0 with r25's sha256, ran both ECO stages, and the
+three configurations, lodicule_m13, lodicule_m13-capture and lodicule_m13-plm, ended SIGNOFF PASS with nothing open.
+Setup meets by 0.008 ns at the slow corner and hold by 0.033 ns in every mode of every release. Every own check and
+the three hand-offs pass.
 
 Since r18 the RTL captures the transmit store words straight from the macro pins (commit 553e332), and the flow has
 one site of placement padding beside every cell, which removed the detours in the receive column that had cost r18
@@ -43,6 +43,8 @@ routed database before the ECO reads -0.550 ns, short of the aim of -0.15 ns, so
 | Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.008 ns (r18: -0.307 ns) | r25 |
 | Hold, every mode and corner | WNS >= 0 | +0.033 ns | r25, r27 |
 | Scan capture (release 1.1), setup and hold at every corner | WNS >= 0, no endpoint between registers excepted | setup +9.782 ns, hold +0.033 ns; 0 failing endpoints, the worst path between two clock trees +0.041 ns | r26, r27 |
+| Release 1.2 ECO, metal only | no cell added, removed, moved or resized; only the touched nets rerouted; setup and hold >= 0 everywhere | 0 cells; 9 nets rerouted, the change list's; setup +0.008 ns and hold +0.033 ns unchanged, the changed cone +1.709 ns | r28, r29 |
+| Release 1.2 spares and masks | free spares at least 1.5%, each kind within 200 um; no layer below Metal1 changed | 2.66%, 195.2 um for each kind; Metal1 to Metal5 and Via1 to Via4 changed | r28, r29 |
 | Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r25 |
 | Crossings, equivalence, RTL against netlist, structure | pass | pass | r25 |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over (r18: 3 pins over 300 fF) | r25 |
@@ -257,12 +259,73 @@ The same `make signoff` rebuilds and signs off release 1.0, whose hand-off `make
 Still open for release 1.1: capture is timed, not simulated, and no ATPG patterns exist; the other open items of
 release 1.0 above stand.
 
+## Release 1.2
+
+Release 1.2 changes two things, both as a metal-only ECO on release 1.0's final layout. C2 of 0x01 (equipped,
+non-specific) now counts as a match in the demapper's payload label check, as ITU-T G.806 asks of a path
+termination, so a DS3 from a mapper that sends 0x01 no longer raises PLM and, through RDI-P, a false remote defect
+upstream (row C11 of `doc/design_review.rst`). The ID register reads 0x4D130102, so software can tell the silicon
+apart (`doc/integration.rst`, Revisions). Releases 1.0 and 1.1 stay as they are: their RTL, testbench, model, flow
+and configurations are unchanged, and `make` still rebuilds release 1.0's database with r25's sha256.
+
+How it is made:
+
+- `eco/plm/` holds the RTL, model, vector and testbench patches, which `make plm-src` applies to a copy in
+  build/plm/src. The new vector case `c2_equipped` sends C2 0x01 for 10 SPEs (no PLM), 0x00 (PLM after 5), 0x04
+  (cleared after 5) and 0x01 again (stays clear). It passes on the copy and on the ECO's netlist, and fails on
+  release 1.0's RTL on its PLM reads alone. The copy is synthesized by the frozen script for the equivalence check.
+- `eco/plm_find.py` finds the logic to change in release 1.0's final netlist and proves the rewiring by
+  simulation. `eco/plm_eco.tcl` connects the nearest free spare mux2 cells: one turns the 0x04 compare into a
+  compare of 0x04 and 0x01 (C2[2] xor C2[0] on two pins of its NAND3), the other masks bit 1 of the read value with
+  the address 0 decode. `eco/plm_route.py` routes the nine touched nets in a scratch session where every other net
+  is held as special wiring, and copies only their wires back. No cell is added, removed, moved or resized.
+- `signoff/lodicule_m13_plm.toml` (lodicule_m13-plm) has the locked limits, the modes func, shift and capture, a
+  `[frozen]` table that starts at release 1.0's final database (base layers, placement, pins, pin order, outline,
+  clock tree and TopVia1 to TopMetal2 kept, no `except`), and goals of 0 cells added, removed, moved and resized
+  and 9 nets rerouted. `make own-checks-plm` adds the spare use, the mask list against release 1.0's GDS, and the
+  connections and rerouted nets against the ECO's change list.
+
+Release 1.2 is signed off by run r29 (`runs/r29_release_1_2.rst`), made from commit e1db6b3; its ECO gave a DEF
+byte for byte equal to that of r28 (`runs/r28_plm_eco.rst`), the record run on r25's layout, and the figures below
+come from both. The commits after e1db6b3 change README, `doc/`, `runs/` and the hand-off rules.
+
+| figure | release 1.0 | release 1.2 |
+|---|---|---|
+| setup slack at slow, func / shift / capture | +0.008 / +9.782 / +9.782 ns | +0.008 / +9.782 / +9.782 ns |
+| hold slack at fast, every mode | +0.033 ns | +0.033 ns |
+| worst slack of the changed cone (11 endpoints), setup at slow | +2.435 ns | +1.709 ns |
+| largest move of any other endpoint | | 0.032 ns, from the new wires' coupling to held nets |
+| cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; 9 |
+| spare cells used; free spares and their reach | | 2 mux2; 2.66%, 195.2 um for each kind |
+| layers that differ from release 1.0's GDS | | Metal1 to Metal5 and Via1 to Via4 |
+| DRC, LVS, antenna, IR drop | 0, 25 of 25, 0, 1.06% | 0, 25 of 25, 0, 1.06% |
+
+The release run's `make signoff` took 3 hours 26 minutes on 8 threads: the flow 1:37, the two ECO stages 13
+minutes, the three sign-off runs side by side at 4 jobs each 1:21 (memory peaked at 37.6 GB) and the own checks of
+both layouts 15 minutes. The hand-off of release 1.2 (`make handoff HANDOFF_RELEASE=1.2`) holds release 1.2's views
+with the SDC of the three modes, timing and IR reports, the change list, the mask list and the slack comparison,
+and MBIST and scan shift rerun on its netlist: 100 files, 478.6 MB, verdict PASS (`runs/r29_handoff_1_2/`).
+`runs/r29_eco.png` shows the new wiring and the two spares.
+
+To rebuild the three releases, clone the repository at commit 32e73d8 or later, make build/ an empty folder (or a
+link to one), and run:
+
+    make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release
+    make handoff PAD_LIST_RUN=r29
+    make handoff HANDOFF_RELEASE=1.1 PAD_LIST_RUN=r29
+    make handoff HANDOFF_RELEASE=1.2 PAD_LIST_RUN=r29
+
+Still open for release 1.2: the new wires' coupling moved 382 endpoint checks outside the changed cone by more than
+the aim of 0.005 ns (at most 0.032 ns, each keeping over 2.3 ns of setup or 0.2 ns of hold); the bench's seven runs
+take about 44 s together, over the 40 s that the sign-off command suggests, which it notes; and the open items of
+releases 1.0 and 1.1 stand.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 3 and the IHP SG13G2 PDK under
 `$PDK_ROOT`. None of the kit's files are copied into the repository. The versions that made release 1.0 are listed in
-`runs/r25_release_1_0.rst`; release 1.1 (r27) was made with the same versions.
+`runs/r25_release_1_0.rst`; releases 1.1 (r27) and 1.2 (r29) were made with the same versions.
 
 ## Repository
 

@@ -43,6 +43,8 @@ include eco/capture.mk
 include eco/plm_checks.mk
 include eco/plm_function.mk
 include eco/plm.mk
+include lp/lp.mk
+include lp/lp_checks.mk
 
 # Early constraint check on the placed database
 early: place
@@ -59,20 +61,30 @@ ci-function:
 ci:
 	bash .ci/run
 
-# Releases 1.0, 1.1 and 1.2: every stage from the RTL to the GDS and views, the capture ECO (eco/capture.mk) and
-# the PLM ECO (eco/plm.mk), then the sign-off command on lodicule_m13, lodicule_m13-capture and lodicule_m13-plm,
-# side by side with SIGNOFF_JOBS jobs each (one after the other with --record, since each writes the record), then
-# the project's own checks on release 1.0's layout, which release 1.1 shares, and on release 1.2's. SIGNOFF_ARGS go
-# to every sign-off run: --release for a release; --record writes the configurations' figures to runs/signoff.csv.
+# Releases 1.0 to 1.3: every stage from the RTL to the GDS and views, the capture ECO (eco/capture.mk), the PLM ECO
+# (eco/plm.mk) and release 1.3's own flow (lp/lp.mk), which runs beside release 1.0's. The sign-off command then
+# runs on lodicule_m13, lodicule_m13-capture and lodicule_m13-plm side by side with SIGNOFF_JOBS jobs each (one
+# after the other with --record, since each writes the record), and on lodicule_m13-lp after them with
+# LP_SIGNOFF_JOBS, since four runs side by side need more memory than the machine has. The project's own checks
+# follow on each layout. SIGNOFF_ARGS go to every sign-off run: --release for a release; --record writes the
+# configurations' figures to runs/signoff.csv. RELEASES limits a run to some releases; release 1.0's flow runs in
+# every case, because release 1.3's [frozen] table starts from its final database.
+RELEASES ?= 1.0 1.1 1.2 1.3
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIGS := $(CONFIG) $(CAPTURE_CONFIG) $(PLM_CONFIG)
+LP_SIGNOFF_JOBS ?= 10
+SIGNOFF_CONFIGS := $(if $(filter 1.0,$(RELEASES)),$(CONFIG)) $(if $(filter 1.1,$(RELEASES)),$(CAPTURE_CONFIG)) \
+	$(if $(filter 1.2,$(RELEASES)),$(PLM_CONFIG))
+ALL_CONFIGS := $(SIGNOFF_CONFIGS) $(if $(filter 1.3,$(RELEASES)),$(LP_CONFIG))
 # Each command's status waits in a file while the later steps run, so that the lines with $(MAKE), which even
 # 'make -n' executes, hold no sign-off run.
-signoff: gds views
-	rm -f $(FLOW_OUT)/signoff_*.status
-	$(MAKE) capture-eco
-	$(MAKE) plm-eco plm-gds plm-views plm-timing plm-synth
+signoff:
+	rm -f $(FLOW_OUT)/signoff_*.status $(FLOW_OUT)/lp_flow.status
+	$(if $(filter 1.3,$(RELEASES)),($(MAKE) lp-gds lp-views > $(FLOW_OUT)/lp_flow.log 2>&1; \
+		echo $$? > $(FLOW_OUT)/lp_flow.status) &)
+	$(MAKE) gds views
+	$(if $(filter 1.1,$(RELEASES)),$(MAKE) capture-eco)
+	$(if $(filter 1.2,$(RELEASES)),$(MAKE) plm-eco plm-gds plm-views plm-timing plm-synth)
 	for config in $(SIGNOFF_CONFIGS); do \
 		name=$$(basename $$config .toml); \
 		vars="-D flow=$(FLOW_OUT)"; test $$config = $(PLM_CONFIG) && vars="$$vars -D plm=$(PLM_OUT)"; \
@@ -87,12 +99,20 @@ signoff: gds views
 		wait $$(cat $(FLOW_OUT)/signoff_$$name.pid); echo $$? > $(FLOW_OUT)/signoff_$$name.status; \
 	done;) \
 	for config in $(SIGNOFF_CONFIGS); do cat $(FLOW_OUT)/signoff_$$(basename $$config .toml).log; done
-	$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final
-	$(MAKE) own-checks-plm
-	@for config in $(SIGNOFF_CONFIGS); do \
+	$(if $(filter 1.3,$(RELEASES)),while [ ! -f $(FLOW_OUT)/lp_flow.status ]; do sleep 60; done; \
+		name=$$(basename $(LP_CONFIG) .toml); \
+		if [ "$$(cat $(FLOW_OUT)/lp_flow.status)" = 0 ]; then \
+			signoff run $(LP_CONFIG) -D flow=$(FLOW_OUT) -D lp=$(LP_OUT) -j $(LP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+				> $(FLOW_OUT)/signoff_$$name.log 2>&1; echo $$? > $(FLOW_OUT)/signoff_$$name.status; \
+		else tail -20 $(FLOW_OUT)/lp_flow.log; echo 1 > $(FLOW_OUT)/signoff_$$name.status; fi; \
+		cat $(FLOW_OUT)/signoff_$$name.log)
+	$(if $(filter 1.0,$(RELEASES)),$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final)
+	$(if $(filter 1.2,$(RELEASES)),$(MAKE) own-checks-plm)
+	$(if $(filter 1.3,$(RELEASES)),$(MAKE) own-checks-lp)
+	@for config in $(ALL_CONFIGS); do \
 		status=$$(cat $(FLOW_OUT)/signoff_$$(basename $$config .toml).status); \
 		test "$$status" = 0 || { echo "signoff run of $$config exited with $$status"; exit 1; }; \
 	done
 
 clean:
-	rm -rf build/flow build/signoff build/capture build/own build/plm build/own_plm
+	rm -rf build/flow build/signoff build/capture build/own build/plm build/own_plm build/lp build/own_lp

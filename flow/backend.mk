@@ -16,7 +16,9 @@ FINAL_GDS := $(FLOW_OUT)/final/lodicule_m13.gds
 VIEWS_STAMP := $(FLOW_OUT)/views/views.done
 
 BACKEND_COMMON := flow/backend_setup.tcl $(FLOW_SETTINGS) $(RELEASE_SDC)
-CTS_INPUTS := $(PLACE_ODB) flow/cts.tcl $(BACKEND_COMMON)
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_EXTRA ?=
+CTS_INPUTS := $(PLACE_ODB) $(CTS_SCRIPT) $(CTS_EXTRA) $(BACKEND_COMMON)
 REPAIR_INPUTS := $(CTS_ODB) flow/repair.tcl $(BACKEND_COMMON)
 DECAP_INPUTS := $(REPAIR_ODB) flow/decap_spares.tcl $(BACKEND_COMMON)
 GROUTE_INPUTS := $(DECAP_ODB) flow/groute.tcl flow/groute_edits.tcl $(BACKEND_COMMON)
@@ -61,7 +63,7 @@ define backend_stage
 endef
 
 $(CTS_ODB): $(FLOW_OUT)/cts.stamp
-	$(call backend_stage,cts,flow/cts.tcl)
+	$(call backend_stage,cts,$(CTS_SCRIPT))
 
 $(REPAIR_ODB): $(FLOW_OUT)/repair.stamp
 	$(call backend_stage,repair,flow/repair.tcl)

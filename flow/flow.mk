@@ -9,7 +9,8 @@ YOSYS := TMPDIR=/tmp yosys
 FLOW_PYTHON ?= python3
 
 # RTL list: design.json's files once it exists, else the package and the rest of rtl/
-RTL_FILES := $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_DESIGN ?= design.json
+RTL_FILES := $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/lodicule_pkg.sv $(filter-out rtl/lodicule_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -23,7 +24,10 @@ PDN_ODB := $(FLOW_OUT)/pdn.odb
 PLACE_ODB := $(FLOW_OUT)/place.odb
 FLOW_SETTINGS := flow/settings.tcl
 
-SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/cell_count.py $(FLOW_SETTINGS)
+# A release line with scripts of its own names them here (release 1.3: lp/lp.mk)
+SYNTH_SCRIPT ?= flow/synth.tcl
+SYNTH_EXTRA ?=
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_EXTRA) flow/abc_delay.script flow/cell_count.py $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_SETTINGS)
 PDN_INPUTS := $(FLOORPLAN_ODB) flow/pdn.tcl $(FLOW_SETTINGS)
 # Release 1.0's modes; the capture mode of release 1.1 (eco/capture.mk) does not enter its stages
@@ -51,7 +55,7 @@ $(FLOW_OUT)/place.digest: $(PLACE_INPUTS)
 
 $(SYNTH_NETLIST): $(FLOW_OUT)/synth.digest
 	@mkdir -p $(FLOW_OUT)/logs
-	$(YOSYS) -c flow/synth.tcl > $(FLOW_OUT)/logs/synth.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/synth.log; exit 1)
+	$(YOSYS) -c $(SYNTH_SCRIPT) > $(FLOW_OUT)/logs/synth.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/synth.log; exit 1)
 	$(FLOW_PYTHON) flow/cell_count.py $(FLOW_OUT)/reports/synth_stat.json $(FLOW_OUT)/reports/synth_cells.txt
 
 $(FLOORPLAN_ODB): $(FLOW_OUT)/floorplan.digest

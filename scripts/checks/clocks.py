@@ -9,7 +9,6 @@ import sys
 from gate_sim import CheckError, openroad
 
 HERE = pathlib.Path(__file__).resolve().parent
-MODES = ["func", "shift"]
 CORNERS = ["slow", "typ", "fast"]
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -17,8 +16,10 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--constraints", default="constraints", help="folder of the mode SDC files")
 parser.add_argument("--spef-dir", default="build/flow/final", help="folder searched for *.spef")
 parser.add_argument("--out", default="build/own/clocks")
+parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
 parser.add_argument("--jobs", type=int, default=3)
 args = parser.parse_args()
+MODES = args.modes
 out = pathlib.Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 

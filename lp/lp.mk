@@ -1,0 +1,46 @@
+# Release 1.3: release 1.2's function (the copy that plm-src writes) in a low-power layout on release 1.0's die, pad
+# ring and pins. Release 1.0's stages run on it with lp/synth.tcl and lp/cts.tcl in place of their own, in a build
+# folder of its own at a thread count of its own.
+
+LP_OUT := build/lp
+LP_THREADS := 8
+LP_FINAL := $(LP_OUT)/final
+LP_ODB := $(LP_FINAL)/lodicule_m13.odb
+LP_GDS := $(LP_FINAL)/lodicule_m13.gds
+LP_CONFIG := signoff/lodicule_m13_lp.toml
+LP_MAKE := $(MAKE) --no-print-directory FLOW_OUT=$(LP_OUT) FLOW_DESIGN=$(PLM_DESIGN) \
+	SYNTH_SCRIPT=lp/synth.tcl SYNTH_EXTRA="lp/settings.tcl lp/gate_test_enable.py" \
+	CTS_SCRIPT=lp/cts.tcl CTS_EXTRA=lp/settings.tcl FLOW_THREADS=$(LP_THREADS) BACKEND_THREADS=$(LP_THREADS)
+
+.PHONY: lp-synth lp-place lp-cts lp-route lp-eco lp-gds lp-views lp-ci-place lp-bench lp-early
+
+lp-synth: plm-src
+	$(LP_MAKE) synth
+
+lp-place: plm-src
+	$(LP_MAKE) place
+
+lp-ci-place: plm-src
+	$(LP_MAKE) ci-place
+
+lp-cts: plm-src
+	$(LP_MAKE) cts
+
+lp-route: plm-src
+	$(LP_MAKE) finish
+
+lp-eco: plm-src
+	$(LP_MAKE) eco
+
+lp-gds: plm-src
+	$(LP_MAKE) gds
+
+lp-views: plm-src
+	$(LP_MAKE) views
+
+# Bench of release 1.3's configuration on the copy's RTL, and its constraints and taps on the placed database
+lp-bench: plm-src
+	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_bench -j $(THREADS)
+
+lp-early: lp-place
+	signoff run $(LP_CONFIG) -D lp=$(LP_OUT) --early $(LP_OUT)/place.odb --out build/signoff/lp_early -j $(THREADS)

@@ -1,0 +1,65 @@
+# Release 1.3's own checks on its final layout, with release 1.0's final layout for the pad list
+
+LP_CHECK_FINAL ?= $(LP_FINAL)
+LP_CHECK_ODB ?= $(LP_CHECK_FINAL)/lodicule_m13.odb
+LP_CHECK_NETLIST ?= $(LP_CHECK_FINAL)/lodicule_m13.v
+LP_CHECK_SCAN_REPORT ?= $(dir $(LP_CHECK_FINAL))reports/scan_chains.txt
+LP_CHECK_FLOORPLAN ?= $(dir $(LP_CHECK_FINAL))floorplan.odb
+LP_CHECK_START ?= build/flow/final/lodicule_m13.odb
+LP_CHECK_OUT ?= build/own_lp
+
+LP_OWN_CHECKS := own-lp-decap own-lp-spares own-lp-routing-layers own-lp-clocks own-lp-utilization own-lp-fourstate \
+	own-lp-scan own-lp-mbist own-lp-pad-list
+
+.PHONY: own-checks-lp $(LP_OWN_CHECKS)
+
+own-checks-lp:
+	@failed=""; \
+	for check in $(LP_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.3 own checks failed:$$failed"; exit 1; fi; \
+	echo "release 1.3 own checks passed"
+
+own-lp-decap:
+	$(MAKE) --no-print-directory check-decap CHECK_ODB=$(LP_CHECK_ODB) CHECK_OUT=$(LP_CHECK_OUT)
+
+own-lp-spares:
+	$(MAKE) --no-print-directory check-spares CHECK_ODB=$(LP_CHECK_ODB) CHECK_OUT=$(LP_CHECK_OUT)
+
+own-lp-routing-layers:
+	$(MAKE) --no-print-directory check-routing-layers CHECK_ODB=$(LP_CHECK_ODB) CHECK_OUT=$(LP_CHECK_OUT)
+
+own-lp-utilization:
+	$(MAKE) --no-print-directory check-utilization CHECK_ODB=$(LP_CHECK_ODB) CHECK_FLOORPLAN=$(LP_CHECK_FLOORPLAN) \
+		CHECK_OUT=$(LP_CHECK_OUT)
+
+# clocks.tcl falls back to placement estimates without a SPEF for a corner, which is no figure of the layout
+own-lp-clocks:
+	$(MAKE) --no-print-directory check-clocks CHECK_ODB=$(LP_CHECK_ODB) CHECK_SPEF_DIR=$(LP_CHECK_FINAL) CHECK_OUT=$(LP_CHECK_OUT)
+	@! grep -q "estimated from placement" $(LP_CHECK_OUT)/clocks/result.txt \
+		|| { echo "own-lp-clocks FAIL: parasitics estimated, since $(LP_CHECK_FINAL) has no SPEF for every corner"; exit 1; }
+
+# Release 1.3 synthesizes release 1.2's copy, so the four-state run is release 1.2's on the same files
+own-lp-fourstate:
+	$(MAKE) --no-print-directory own-plm-fourstate PLM_CHECK_OUT=$(LP_CHECK_OUT)
+
+own-lp-scan:
+	$(MAKE) --no-print-directory check-scan CHECK_ODB=$(LP_CHECK_ODB) CHECK_NETLIST=$(LP_CHECK_NETLIST) \
+		CHECK_SCAN_REPORT=$(LP_CHECK_SCAN_REPORT) CHECK_OUT=$(LP_CHECK_OUT)
+
+own-lp-mbist:
+	$(MAKE) --no-print-directory check-mbist CHECK_NETLIST=$(LP_CHECK_NETLIST) CHECK_MBIST_ID=4D130102 \
+		CHECK_OUT=$(LP_CHECK_OUT)
+
+# Both lists are written by the same script under the same label, so any difference is the databases'
+own-lp-pad-list:
+	@mkdir -p $(LP_CHECK_OUT)/pad_list
+	$(PAD_LIST_PYTHON) scripts/pad_list.py --odb $(LP_CHECK_START) --run compared \
+		--out $(LP_CHECK_OUT)/pad_list/release_1_0.rst --work $(LP_CHECK_OUT)/pad_list/release_1_0
+	$(PAD_LIST_PYTHON) scripts/pad_list.py --odb $(LP_CHECK_ODB) --run compared \
+		--out $(LP_CHECK_OUT)/pad_list/release_1_3.rst --work $(LP_CHECK_OUT)/pad_list/release_1_3
+	diff $(LP_CHECK_OUT)/pad_list/release_1_0.rst $(LP_CHECK_OUT)/pad_list/release_1_3.rst \
+		> $(LP_CHECK_OUT)/pad_list/diff.txt \
+		|| { head -40 $(LP_CHECK_OUT)/pad_list/diff.txt; echo "own-lp-pad-list FAIL: release 1.3's pads differ from release 1.0's"; exit 1; }
+	@echo "own-lp-pad-list PASS: release 1.3's pad list equals release 1.0's"

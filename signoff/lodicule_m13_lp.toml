@@ -1,0 +1,198 @@
+# Release 1.3 of lodicule_m13: release 1.2's function (the copy that eco/plm_function.mk writes to build/plm/src) in a
+# low-power layout of its own, synthesized with clock gates by lp/synth.tcl and built by lp/lp.mk on release 1.0's
+# die, pad ring, pins and pin order.
+name = "lodicule_m13-lp"
+include = "signoff/lodicule_m13_lp.limits.toml"
+design = "build/plm/src/design.json"
+patience = 4
+
+# Release 1.3's build folder and release 1.0's, whose final database [frozen] starts from; a run of other folders
+# passes -D lp=FOLDER -D flow=FOLDER
+[vars]
+flow = "build/flow"
+lp = "build/lp"
+
+[files]
+synth = "$lp/synth/lodicule_m13.v"
+odb = "$lp/final/lodicule_m13.odb"
+gds = "$lp/final/lodicule_m13.gds"
+
+# A drop-in for release 1.0's package and board
+[frozen]
+start = "$flow/final/lodicule_m13.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.3 drops into release 1.0's package and board, so its die, core, pad pins and their order are release 1.0's"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Pad Liberty for each locked corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "synthesis"
+reason = "synthesis puts the registers that load through one enable behind a clock gate whose test enable is test_mode, as the RTL's own gates, so that test mode opens them; scan chains are swapped in and stitched by the placement flow; functional mode holds scan_en and test_mode low"
+
+# Drivers and loads of the pins that the specification's port entries leave out
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "irq_n"
+load_ff = 10000
+
+# Shift mode: the bus and SPI pins keep the functional budgets against clk_shift
+[[timing.port]]
+name = "ds1_*"
+modes = ["shift"]
+input_ns = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+input_ns = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_*"
+modes = ["shift"]
+input_ns = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# Capture mode: the bus and SPI pins keep the tester budgets of shift, against clk_capture
+[[timing.port]]
+name = "ds1_*"
+modes = ["capture"]
+input_ns = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+[[timing.port]]
+name = "sts_*"
+modes = ["capture"]
+input_ns = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_*"
+modes = ["capture"]
+input_ns = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next; transparent only in shift"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tb_rst_n"]
+to = ["u_core.u_reset_ctrl.u_core_sync.*", "u_core.u_reset_ctrl.u_tb_sync.*"]
+reason = "the chip resets assert asynchronously and are released through the reset synchronizers of each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_sts_add_fifo[*].u_fifo.r_gray_q", "u_core.g_sts_add_fifo[*].u_fifo.w_gray_q", "u_core.u_add_fifo.r_gray_q", "u_core.u_add_fifo.w_gray_q", "u_core.u_drop_fifo.r_gray_q", "u_core.u_drop_fifo.w_gray_q", "u_core.u_sts_drop_fifo.r_gray_q", "u_core.u_sts_drop_fifo.w_gray_q"]
+reason = "Gray-coded pointers of the asynchronous FIFOs, one bit changing per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_file.spi_ack_toggle", "u_core.u_spi_slave.done_toggle", "u_core.u_spi_slave.req_toggle"]
+reason = "SPI request, acknowledge and last-bit toggles, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_file.tb_config_q"]
+reason = "quasi-static configuration bits for the telecom bus domain, written only while that traffic may be disturbed"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.g_sts_add_fifo[*].u_fifo.w_up_q", "u_core.u_drop_fifo.r_up_q", "u_core.u_drop_fifo.w_up_q"]
+reason = "each FIFO side's out-of-reset flag, synchronized into the other side, which closes its port and clears its pointer synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_add_fifo.storage", "u_core.u_sts_drop_fifo.storage", "u_core.u_drop_fifo.storage", "u_core.g_sts_add_fifo[*].u_fifo.storage"]
+reason = "FIFO words, read only at addresses that the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_file.spi_rdata"]
+reason = "read data held in the core from the acknowledge toggle until the next request, loaded into the shift register during the dummy cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata", "u_core.u_spi_slave.req_write"]
+reason = "address, write data and direction held in the SPI domain from the request toggle until the next frame"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the SPI domain has no free-running clock, so rst_n resets its request toggle and acknowledge synchronizer directly; the specification requires rst_n to rise only while spi_cs_n is high"
+
+# Output pads drive the specification's 10 pF board load
+[[timing.macro_pin]]
+name = ["u_pad_east_ds1_drop_*/pad", "u_pad_north_sts_add_data*/pad", "u_pad_north_sts_add_par/pad", "u_pad_west_irq_n/pad", "u_pad_west_spi_miso/pad"]
+reason = "the pads' Liberty caps their pad pin at 2.1 pF and 1.2 ns of slew, below any board load, while their delay tables reach 15 pF; the 10 pF load of the specification is held to the tables' range"
+
+# Registers that synthesis merged with an equal partner
+[[retimed]]
+registers = ["u_core.u_rx_m12.s2_take", "u_core.u_rx_m12.s2_lane_slot", "u_core.u_rx_m12.s1_addr", "u_core.u_rx_m12.s2_addr"]
+reason = "at VISIT_BITS = 2 synthesis merges s2_take[1] with s2_lane_valid[1] and s2_lane_slot[3] with residue bit 3 of s2_ctx, whose inputs are the same nets; a yosys miter of rx_m12 with those pairs tied proves the context bits equal, and equiv proves the final netlist against the synthesized one"

@@ -45,6 +45,7 @@ include eco/plm_function.mk
 include eco/plm.mk
 include lp/lp.mk
 include lp/lp_checks.mk
+include lp/enables.mk
 
 # Early constraint check on the placed database
 early: place

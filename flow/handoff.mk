@@ -4,6 +4,7 @@
 # 1.1 into build/handoff_1_1, with the views of build/capture/views, the capture mode's SDC and timing among them,
 # and the sign-off output of lodicule_m13-capture. HANDOFF_RELEASE=1.2 collects the PLM ECO's layout and views from
 # build/plm into build/handoff_1_2, with the ECO's change list, the mask list and the slack comparison.
+# HANDOFF_RELEASE=1.3 collects release 1.3's layout, views and scan chains from build/lp into build/handoff_1_3.
 
 FLOW_OUT ?= build/flow
 HANDOFF_RELEASE ?= 1.0
@@ -13,6 +14,7 @@ HANDOFF_FINAL := $(FLOW_OUT)/final/lodicule_m13
 HANDOFF_OWN := clocks decap fourstate routing_layers spares utilization
 HANDOFF_ECO :=
 HANDOFF_MBIST_ID := 4D130100
+HANDOFF_SCAN_REPORT := $(FLOW_OUT)/reports/scan_chains.txt
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_VIEWS_DIR := $(FLOW_OUT)/views
 SIGNOFF_OUT ?= build/signoff/lodicule_m13
@@ -33,8 +35,17 @@ HANDOFF_FINAL := build/plm/final/lodicule_m13
 HANDOFF_OWN := clocks decap fourstate routing_layers spares_eco utilization eco_diff
 HANDOFF_ECO := build/plm/final/change_list.txt build/plm/reports/timing_compare.txt build/own_plm/mask_list/mask_list.txt
 HANDOFF_MBIST_ID := 4D130102
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_VIEWS_DIR := build/lp/views
+SIGNOFF_OUT ?= build/signoff/lodicule_m13-lp
+HANDOFF_DIR ?= build/handoff_1_3
+HANDOFF_MODES := func shift capture
+HANDOFF_CHECKS_FROM := build/own_lp
+HANDOFF_FINAL := build/lp/final/lodicule_m13
+HANDOFF_SCAN_REPORT := build/lp/reports/scan_chains.txt
+HANDOFF_MBIST_ID := 4D130102
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_RUNS ?= $(HANDOFF_DIR)_runs
 HANDOFF_JOBS ?= 3
@@ -49,7 +60,7 @@ HANDOFF_NETLIST := $(HANDOFF_DIR)/views/lodicule_m13.v
 HANDOFF_VIEWS := lodicule_m13.lef $(foreach corner,$(HANDOFF_CORNERS),lodicule_m13_$(corner).lib lodicule_m13_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),lodicule_m13_$(mode).sdc)
 HANDOFF_INPUTS := $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).odb $(addprefix $(HANDOFF_VIEWS_DIR)/,$(HANDOFF_VIEWS)) \
-	$(FLOW_OUT)/reports/scan_chains.txt $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/layout/final.v \
+	$(HANDOFF_SCAN_REPORT) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/layout/final.v \
 	$(SIGNOFF_OUT)/power/instances.tsv \
 	$(foreach rail,$(HANDOFF_RAILS),$(SIGNOFF_OUT)/ir/$(rail).log $(SIGNOFF_OUT)/ir/$(rail).voltage.csv) \
 	$(foreach check,$(HANDOFF_OWN),$(HANDOFF_CHECKS_FROM)/$(check)/result.txt) $(HANDOFF_ECO)
@@ -108,7 +119,7 @@ handoff-checks: handoff-ir
 	$(HANDOFF_PYTHON) scripts/handoff/record_check.py --run $(HANDOFF_RUNS)/mbist --bench mbist_tb \
 		--netlist $(HANDOFF_NETLIST) --out $(HANDOFF_DIR)/checks/mbist
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_ODB=$(HANDOFF_FINAL).odb \
-		CHECK_OUT=$(HANDOFF_RUNS)
+		CHECK_SCAN_REPORT=$(HANDOFF_SCAN_REPORT) CHECK_OUT=$(HANDOFF_RUNS)
 	$(HANDOFF_PYTHON) scripts/handoff/record_check.py --run $(HANDOFF_RUNS)/scan --bench scan_shift_tb \
 		--netlist $(HANDOFF_NETLIST) --out $(HANDOFF_DIR)/checks/scan
 

@@ -8,6 +8,7 @@ LP_FINAL := $(LP_OUT)/final
 LP_ODB := $(LP_FINAL)/lodicule_m13.odb
 LP_GDS := $(LP_FINAL)/lodicule_m13.gds
 LP_CONFIG := signoff/lodicule_m13_lp.toml
+LP_VIEWS_STAMP := $(LP_OUT)/views/views.done
 LP_MAKE := $(MAKE) --no-print-directory FLOW_OUT=$(LP_OUT) FLOW_DESIGN=$(PLM_DESIGN) \
 	SYNTH_SCRIPT=lp/synth.tcl SYNTH_EXTRA="lp/settings.tcl lp/gate_test_enable.py" \
 	CTS_SCRIPT=lp/cts.tcl CTS_EXTRA=lp/settings.tcl FLOW_THREADS=$(LP_THREADS) BACKEND_THREADS=$(LP_THREADS)
@@ -35,8 +36,36 @@ lp-eco: plm-src
 lp-gds: plm-src
 	$(LP_MAKE) gds
 
-lp-views: plm-src
-	$(LP_MAKE) views
+lp-views: $(LP_VIEWS_STAMP)
+
+# Abstract and netlist, each mode's SDC and each corner's timing view in sessions of their own
+LP_OPENROAD := env FLOW_OUT=$(LP_OUT) THREADS=$(LP_THREADS) openroad -no_init -no_splash -threads $(LP_THREADS) -exit
+LP_MODES := func shift capture
+LP_VIEWS_INPUTS := $(LP_ODB) flow/views.tcl eco/capture_sdc.tcl scripts/checks/views.py $(BACKEND_COMMON) \
+	constraints/capture.sdc
+
+$(LP_OUT)/views.digest: FORCE $(LP_VIEWS_INPUTS)
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sed "s|$(LP_OUT)/|LP_OUT/|" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_VIEWS_STAMP): $(LP_OUT)/views.digest
+	rm -rf $(LP_OUT)/views
+	mkdir -p $(LP_OUT)/views
+	$(LP_OPENROAD) -log $(LP_OUT)/logs/views.log flow/views.tcl > /dev/null || (tail -20 $(LP_OUT)/logs/views.log; exit 1)
+	for mode in func shift; do \
+		VIEW_MODE=$$mode $(LP_OPENROAD) -log $(LP_OUT)/logs/views_$$mode.log flow/views.tcl > /dev/null \
+			|| { tail -20 $(LP_OUT)/logs/views_$$mode.log; exit 1; }; \
+	done
+	SDC_ODB=$(LP_ODB) SDC_OUT=$(LP_OUT)/views/lodicule_m13_capture.sdc \
+		$(LP_OPENROAD) -log $(LP_OUT)/logs/views_capture.log eco/capture_sdc.tcl > /dev/null \
+		|| { tail -20 $(LP_OUT)/logs/views_capture.log; exit 1; }
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner $(LP_OPENROAD) -log $(LP_OUT)/logs/views_$$corner.log flow/views.tcl > /dev/null \
+			|| { tail -20 $(LP_OUT)/logs/views_$$corner.log; exit 1; }; \
+	done
+	$(FLOW_PYTHON) scripts/checks/views.py --views $(LP_OUT)/views --modes $(LP_MODES)
+	touch $@
 
 # Bench of release 1.3's configuration on the copy's RTL, and its constraints and taps on the placed database
 lp-bench: plm-src

@@ -9,7 +9,7 @@ LP_CHECK_START ?= build/flow/final/lodicule_m13.odb
 LP_CHECK_OUT ?= build/own_lp
 
 LP_OWN_CHECKS := own-lp-decap own-lp-spares own-lp-routing-layers own-lp-clocks own-lp-utilization own-lp-fourstate \
-	own-lp-scan own-lp-mbist own-lp-pad-list
+	own-lp-scan own-lp-mbist own-lp-pad-list own-lp-power
 
 .PHONY: own-checks-lp $(LP_OWN_CHECKS)
 
@@ -63,3 +63,25 @@ own-lp-pad-list:
 		> $(LP_CHECK_OUT)/pad_list/diff.txt \
 		|| { head -40 $(LP_CHECK_OUT)/pad_list/diff.txt; echo "own-lp-pad-list FAIL: release 1.3's pads differ from release 1.0's"; exit 1; }
 	@echo "own-lp-pad-list PASS: release 1.3's pad list equals release 1.0's"
+
+# Power by class and unit, and the clock trees of releases 1.0 and 1.3 side by side, from each layout and its
+# sign-off power run
+LP_SIGNOFF_OUT ?= build/signoff/lodicule_m13-lp
+START_SIGNOFF_OUT ?= build/signoff/lodicule_m13
+LP_START_FINAL ?= $(dir $(LP_CHECK_START))
+
+own-lp-power:
+	$(CHECK_PYTHON) lp/power_breakdown.py --netlist $(LP_START_FINAL)lodicule_m13.v \
+		--instances $(START_SIGNOFF_OUT)/power/instances.tsv --activity $(START_SIGNOFF_OUT)/activity/activity.tcl \
+		--out $(LP_CHECK_OUT)/power/release_1_0
+	$(CHECK_PYTHON) lp/power_breakdown.py --netlist $(LP_CHECK_NETLIST) \
+		--instances $(LP_SIGNOFF_OUT)/power/instances.tsv --activity $(LP_SIGNOFF_OUT)/activity/activity.tcl \
+		--out $(LP_CHECK_OUT)/power/release_1_3
+	$(CHECK_PYTHON) lp/clock_report.py --odb $(LP_CHECK_START) --spef-dir $(LP_START_FINAL) \
+		--netlist $(LP_START_FINAL)lodicule_m13.v --instances $(START_SIGNOFF_OUT)/power/instances.tsv \
+		--out $(LP_CHECK_OUT)/clock_tree/release_1_0 --label "release 1.0"
+	$(CHECK_PYTHON) lp/clock_report.py --odb $(LP_CHECK_ODB) --spef-dir $(LP_CHECK_FINAL) \
+		--netlist $(LP_CHECK_NETLIST) --instances $(LP_SIGNOFF_OUT)/power/instances.tsv \
+		--out $(LP_CHECK_OUT)/clock_tree/release_1_3 --label "release 1.3"
+	$(CHECK_PYTHON) lp/clock_report.py --compare $(LP_CHECK_OUT)/clock_tree/release_1_0/clock_report.json \
+		$(LP_CHECK_OUT)/clock_tree/release_1_3/clock_report.json --out $(LP_CHECK_OUT)/clock_tree

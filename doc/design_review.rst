@@ -351,3 +351,71 @@ Rows E1 to E5 come from the review of the release 1.2 plan, before the ECO was w
 Two smaller points were taken into the plan without a row: the scan flop count is about 10,000 (eight chains of
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the
 project's figure. The frozen netlist has 11,351 flops in chains of 1,418 and 1,419.
+
+Rows F1 to F3 come from the review of the release 1.3 plan, and rows F4 to F7 from release 1.3's own runs (r30 and
+r31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock slew check of the project holds only limits that a mode's SDC sets with ``set_max_transition
+       -clock_path``, and none is set, so it holds nothing, and it reads func and shift only. A tree trimmed for
+       power to 140 ps at the typical corner (about 180 ps slow) passes every check of the project.
+     - medium
+     - The sign-off's clocks check holds the specification's 150 ps at the typical corner. The project's report
+       covers capture mode as well and states the slow-corner figures of releases 1.0 and 1.3 as reported, not held.
+       No clock-path limit goes into the shared SDC, which would rebuild release 1.0.
+     - ``make own-checks`` and ``make own-checks-lp`` in the release run (``scripts/checks/clocks.py``, modes func,
+       shift and capture).
+   * - F2
+     - Four sign-off runs side by side need about 50 GB against the machine's 48 GB, and a DRC or LVS job that is
+       killed fails a configuration hours into the release run.
+     - high
+     - ``make signoff`` runs lodicule_m13-lp after the other three, with ``LP_SIGNOFF_JOBS`` jobs, and the record of
+       the release run gives the memory peak.
+     - The release run's record.
+   * - F3
+     - The locked pending row ``*`` lets a row under any configuration pass the lock, so a change to a shared script
+       that opens an item of release 1.0 could land with CI green.
+     - medium
+     - Rows go only under lodicule_m13_lp. Releases 1.0 to 1.2 keep nothing open and are signed off with
+       ``--release`` in every release run, and ``make signoff`` still rebuilds release 1.0 with r25's sha256.
+     - The release run.
+   * - F4
+     - The tree builder gave each gate's net a tree of its own, built from the root buffer: 2,448 sg13g2_buf_16
+       under 622 gates, three or more even below a gate of four registers.
+     - high
+     - ``lp/cts.tcl`` passes the gates' nets to ``set_cts_config -skip_nets`` and builds their trees itself: halves of
+       at most eight sinks under a buf_2 each, and one buf_8 beside a gate that would drive more than two buffers.
+     - ``build/lp/reports/cts_tree.txt`` of r31 (6 clock roots, 188 buf_16).
+   * - F5
+     - ``-skip_nets`` takes its names as patterns, so the RTL gates' nets, whose names hold brackets, were not found
+       (STA-0361) and still got trees.
+     - medium
+     - The names go in without the database's escapes.
+     - ``build/lp/logs/cts.log`` of r31 has no STA-0361.
+   * - F6
+     - With their own trees the gated registers came up to 1.4 ns after the free ones at the slow corner, because a
+       gate of drive 1 drove several buffers over a unit's width.
+     - high
+     - A strong buffer beside each such gate, and late gates moved to an earlier tap of their own tree within
+       200 um, under the fanout limit.
+     - ``build/lp/reports/cts_clock.txt`` of r31, which lists the gated registers by their distance from the free
+       ones' mean arrival.
+   * - F7
+     - The workload on the gated generic netlist failed: Verilator starts every signal at zero, so a reset held low
+       from time zero never falls, and the 94 registers that reset to one behind a new gate saw no clock edge during
+       reset.
+     - medium
+     - The duty analysis builds its netlist bench with ``--x-initial-edge``, and checks that the RTL's gates pass the
+       same edges in the RTL and netlist runs. The silicon's reset is a level, so only zero-delay two-state
+       simulation is affected.
+     - ``make lp-enables`` (fails on a bench error or a gate that counts differently), and the sign-off's gatesim of
+       r31, which runs the bench on release 1.3's netlists.

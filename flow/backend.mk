@@ -24,7 +24,10 @@ DECAP_INPUTS := $(REPAIR_ODB) flow/decap_spares.tcl $(BACKEND_COMMON)
 GROUTE_INPUTS := $(DECAP_ODB) flow/groute.tcl flow/groute_edits.tcl $(BACKEND_COMMON)
 DROUTE_INPUTS := $(GROUTE_ODB) flow/droute.tcl flow/route_watch.py $(BACKEND_COMMON)
 FINISH_INPUTS := $(DROUTE_ODB) flow/finish.tcl $(BACKEND_COMMON)
-ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/eco_clock.tcl flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
+ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/eco_clock.tcl flow/eco_hold.tcl \
+	flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
+# Release 1.3 sets ECO_HOLD_ROUND, which adds round 4 (flow/eco_hold.tcl) after round 3
+ECO_HOLD_ROUND ?=
 GDS_INPUTS := $(FINAL_ODB) flow/gds.py
 VIEWS_INPUTS := $(FINAL_ODB) flow/views.tcl scripts/checks/views.py $(BACKEND_COMMON)
 
@@ -99,6 +102,11 @@ $(FINAL_ODB): $(FLOW_OUT)/eco.stamp
 		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco3_extract.log; exit 1)
 	ECO_ROUND=3 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco3.log -- \
 		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco3.log; exit 1)
+	$(if $(ECO_HOLD_ROUND),EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco4 $(BACKEND_OPENROAD) \
+		-log $(FLOW_OUT)/logs/eco4_extract.log flow/extract.tcl > /dev/null \
+		|| (tail -20 $(FLOW_OUT)/logs/eco4_extract.log; exit 1))
+	$(if $(ECO_HOLD_ROUND),ECO_ROUND=4 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco4.log -- \
+		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco4.log; exit 1))
 	$(call backend_stage,final_timing,flow/final_timing.tcl)
 
 $(FINAL_GDS): $(FLOW_OUT)/gds.stamp

@@ -3,12 +3,13 @@
 # one. ECO_ROUND=2: the clock edits of flow/eco_clock.tcl on the final database, read on its own extraction, since
 # round 1's repair read 0.104 ns of setup slack in its session where the rerouted layout gave -0.106 ns (r12).
 # ECO_ROUND=3: hold repair on the extraction of round 2's result, whose guard reads new nets without parasitics and
-# lends skew cells some hold.
+# lends skew cells some hold. ECO_ROUND=4, which only release 1.3 runs: delay cells ahead of the hold endpoints that
+# round 3 left (flow/eco_hold.tcl).
 source flow/backend_setup.tcl
 set_thread_count $threads
 source flow/groute_edits.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round ni {1 2 3}} { error "ECO: no round $eco_round" }
+if {$eco_round ni {1 2 3 4}} { error "ECO: no round $eco_round" }
 set round_suffix [expr {$eco_round == 1 ? "" : $eco_round}]
 read_db [expr {$eco_round == 1 ? "$routed_dir/$top.odb" : "$final_dir/$top.odb"}]
 set block [ord::get_db_block]
@@ -66,7 +67,7 @@ set fixes 0
 # u_core/net7714. The markers come from the check that the previous stage ran on this database: drt::check_drc in
 # this session leaves the router's own copy of the design behind, and r22's first detailed_route then lost the
 # pins of the new hold buffers (DRT-0206).
-set marker_report $report_dir/[dict get {1 finish_drc.rpt 2 eco_drc_final.rpt 3 eco2_drc_final.rpt} $eco_round]
+set marker_report $report_dir/[dict get {1 finish_drc.rpt 2 eco_drc_final.rpt 3 eco2_drc_final.rpt 4 eco3_drc_final.rpt} $eco_round]
 if {![file exists $marker_report]} { error "ECO: no router check report $marker_report" }
 set marker_nets {}
 set file [open $marker_report]
@@ -230,8 +231,10 @@ if {$eco_round == 1} {
     source flow/eco_fixes.tcl
 } elseif {$eco_round == 2} {
     source flow/eco_clock.tcl
-} else {
+} elseif {$eco_round == 3} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+} else {
+    source flow/eco_hold.tcl
 }
 
 # Only new and resized cells may move

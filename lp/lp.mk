@@ -11,7 +11,8 @@ LP_CONFIG := signoff/lodicule_m13_lp.toml
 LP_VIEWS_STAMP := $(LP_OUT)/views/views.done
 LP_MAKE := $(MAKE) --no-print-directory FLOW_OUT=$(LP_OUT) FLOW_DESIGN=$(PLM_DESIGN) \
 	SYNTH_SCRIPT=lp/synth.tcl SYNTH_EXTRA="lp/settings.tcl lp/gate_test_enable.py" \
-	CTS_SCRIPT=lp/cts.tcl CTS_EXTRA=lp/settings.tcl FLOW_THREADS=$(LP_THREADS) BACKEND_THREADS=$(LP_THREADS)
+	CTS_SCRIPT=lp/cts.tcl CTS_EXTRA=lp/settings.tcl FLOW_THREADS=$(LP_THREADS) BACKEND_THREADS=$(LP_THREADS) \
+	ECO_HOLD_ROUND=1
 
 .PHONY: lp-synth lp-place lp-cts lp-route lp-eco lp-gds lp-views lp-ci-place lp-bench lp-early
 
@@ -38,7 +39,9 @@ lp-gds: plm-src
 
 lp-views: $(LP_VIEWS_STAMP)
 
-# Abstract and netlist, each mode's SDC and each corner's timing view in sessions of their own
+# Abstract and netlist, each mode's SDC and each corner's timing view in sessions of their own. The stages that
+# LP_MAKE runs have FLOW_OUT at LP_OUT, where backend.mk's views target would take the same stamp.
+ifneq ($(FLOW_OUT),$(LP_OUT))
 LP_OPENROAD := env FLOW_OUT=$(LP_OUT) THREADS=$(LP_THREADS) openroad -no_init -no_splash -threads $(LP_THREADS) -exit
 LP_MODES := func shift capture
 LP_VIEWS_INPUTS := $(LP_ODB) flow/views.tcl eco/capture_sdc.tcl scripts/checks/views.py $(BACKEND_COMMON) \
@@ -66,6 +69,7 @@ $(LP_VIEWS_STAMP): $(LP_OUT)/views.digest
 	done
 	$(FLOW_PYTHON) scripts/checks/views.py --views $(LP_OUT)/views --modes $(LP_MODES)
 	touch $@
+endif
 
 # Bench of release 1.3's configuration on the copy's RTL, and its constraints and taps on the placed database
 lp-bench: plm-src

@@ -60,8 +60,14 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = []
+stage = "layout"
+reason = "scan chains are swapped in and stitched by the placement flow; functional mode holds scan_en and test_mode low"
+
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
 stage = "synthesis"
-reason = "synthesis puts the registers that load through one enable behind a clock gate whose test enable is test_mode, as the RTL's own gates, so that test mode opens them; scan chains are swapped in and stitched by the placement flow; functional mode holds scan_en and test_mode low"
+reason = "synthesis puts each group of registers that loads through one enable behind a clock gate whose test enable is test_mode, as the RTL's own gates have it, so that test mode opens them; functional mode holds test_mode low"
 
 # Drivers and loads of the pins that the specification's port entries leave out
 [[timing.port]]

@@ -349,7 +349,7 @@ proc best_tap {taps x y target base wire_delay} {
         lassign $tap inst net arrival
         set box [$inst getBBox]
         set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $::dbu}]
-        if {$distance > $::macro_clock_reach} continue
+        if {$distance > $::macro_clock_reach || [load_count $net] >= $::cts_cluster_size} continue
         set miss [expr {abs($arrival + $base + $wire_delay * $distance - $target)}]
         if {$miss < $cost} {
             set cost $miss
@@ -430,6 +430,52 @@ lappend gate_log "gate clock pins moved to earlier taps: $gates_moved, gates sti
 foreach step [lsort -real [dict keys $lateness]] {
     lappend gate_log [format "  gated registers %+.1f ns from the free mean: %d" $step [dict get $lateness $step]]
 }
+# Test clock muxes: in shift and capture modes the core clock reaches the telecom bus and SPI trees through the
+# muxes' A1 pins, which the tree builder hangs at a leaf of the core tree. r31 then clocked the telecom bus port
+# registers 1.84 ns after the mean port register of the shift clock (limit 1.2). A1 moves to the tap of the core
+# tree whose arrival, with the mux and the tree behind it, meets the free registers' mean.
+set mux_log {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm X] getNet]
+    set test [[$inst findITerm A1] getNet]
+    if {$out eq "NULL" || $test eq "NULL" || [$out getSigType] ne "CLOCK" || [$test getSigType] ne "CLOCK"} continue
+    set below [clock_sinks $out 1]
+    if {![llength $below]} continue
+    set behind [expr {[mean_arrival $below] - [term_arrival [$inst findITerm A0]]}]
+    set now [term_arrival [$inst findITerm A1]]
+    set target [expr {$free_mean - $behind}]
+    set taps {}
+    foreach tap [tree_taps [tree_root $test]] {
+        lassign $tap tap_inst tap_net
+        if {![regexp {_(4|8|16)$} [[$tap_inst getMaster] getName]]} continue
+        lappend taps [list $tap_inst $tap_net [rise_arrival [$tap_inst getName]/X]]
+    }
+    lassign [pin_centre [$inst findITerm A1]] x y
+    set best {}
+    set cost [expr {abs($now - $target)}]
+    foreach tap $taps {
+        lassign $tap tap_inst tap_net arrival
+        if {[load_count $tap_net] >= $cts_cluster_size} continue
+        set box [$tap_inst getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+        if {$distance > $macro_clock_reach} continue
+        set miss [expr {abs($arrival + $gate_tap_wire_delay * $distance - $target)}]
+        if {$miss < $cost} {
+            set cost $miss
+            set best $tap_net
+        }
+    }
+    set line [format "%s: registers behind it %.3f ns after A0, A1 at %.3f ns, target %.3f ns" [$inst getName] $behind $now $target]
+    if {$best ne ""} {
+        [$inst findITerm A1] disconnect
+        [$inst findITerm A1] connect $best
+        append line ", moved to [$best getName]"
+    }
+    lappend mux_log $line
+}
+estimate_parasitics -placement
+
 # Register latency of clk_core: the macros go this far ahead of it
 set flop_latency [mean_clock_arrival clk_core]
 set target [expr {$flop_latency - $macro_clock_lead}]
@@ -507,6 +553,7 @@ foreach item $placed {
 puts $file "macro buffer inputs moved after measuring: $moved"
 puts $file [format "clock gates: registers free of gates at %.3f ns (slow, mean), %d delay buffers ahead of gates" $free_mean $gate_stages]
 foreach line $gate_log { puts $file "  $line" }
+foreach line $mux_log { puts $file "test clock mux $line" }
 puts $file "clock nets split across a macro: $splits"
 foreach line $split_log { puts $file "  $line" }
 set count 0

@@ -2,6 +2,9 @@
 
 # Synthesis
 set lp_gate_width 4
+# The DS1 drop interface's output registers load on 52% of the workload's cycles, and in r31 their gate put them
+# 1.17 ns behind the other telecom bus registers, past the port skew limit of the shift clock
+set lp_ungated {u_ds1_drop_if}
 
 # Clock tree. Release 1.0's leaves of sg13g2_buf_8, one for each 50 um group of up to 8 sinks, took 19.9 of its
 # 39.75 mW of clock power, and the 434 tree buffers above them another 11.7 mW. A leaf of 8 register clock pins
@@ -23,6 +26,7 @@ set gate_tree_buffer sg13g2_buf_4
 set gate_retap_passes 3
 set gate_tap_reach 200.0
 set gate_tap_wire_delay 0.0008
-# sg13g2_slgcp_1 into three or more buffers spread over a unit left registers up to 1.0 ns late at the slow corner
-set gate_root_loads 2
+# sg13g2_slgcp_1 into three or more buffers spread over a unit left registers up to 1.0 ns late at the slow corner,
+# and in r31 one into two buffers 0.71 ns
+set gate_root_loads 1
 set gate_root_buffer sg13g2_buf_8

@@ -37,7 +37,9 @@ opt -purge
 
 # Clock gates for every group of registers that loads through one enable. On the workload, release 1.2's
 # function gives 3,371 such registers a mean enable duty of 0.030 (make lp-enables). A gate costs about as much as
-# one register's clock pin, so groups narrower than lp_gate_width stay on hold muxes.
+# one register's clock pin, so groups narrower than lp_gate_width stay on hold muxes, as do the units of
+# lp_ungated.
+foreach unit $lp_ungated { dffunmap -ce-only c:*$unit.* }
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $lp_gate_width
 tee -o $report_dir/synth_clock_gates.txt stat
 

@@ -352,7 +352,7 @@ Two smaller points were taken into the plan without a row: the scan flop count i
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the
 project's figure. The frozen netlist has 11,351 flops in chains of 1,418 and 1,419.
 
-Rows F1 to F3 come from the review of the release 1.3 plan, and rows F4 to F7 from release 1.3's own runs (r30 and
+Rows F1 to F3 come from the review of the release 1.3 plan, and rows F4 to F11 from release 1.3's own runs (r30 and
 r31).
 
 .. list-table::
@@ -419,3 +419,33 @@ r31).
        simulation is affected.
      - ``make lp-enables`` (fails on a bench error or a gate that counts differently), and the sign-off's gatesim of
        r31, which runs the bench on release 1.3's netlists.
+   * - F8
+     - In shift and capture modes the core clock reaches the telecom bus tree through its test clock mux, which the
+       tree builder hangs at a leaf of the core tree (2.11 ns at the slow corner), and the DS1 drop interface's
+       gate added 1.17 ns more. With the core tree 0.7 ns lower than release 1.0's, the telecom bus port registers
+       came 1.84 ns after the shift clock's mean port register (limit 1.2 ns), 27 of 67 of them over.
+     - high
+     - ``lp/cts.tcl`` moves each test clock mux's core clock input to the tap of the core tree that balances the
+       registers behind it with the free ones, and the DS1 drop interface keeps its hold muxes (its enables are high
+       on 52% of the cycles, so its gate saved nothing).
+     - The clocks check of the sign-off run on release 1.3's second layout (r32), not yet run.
+   * - F9
+     - Two clock nets of release 1.3's first layout drove more than 8 loads: the root of ``clk_spi``'s tree (16
+       tree buffers, from the tree builder) and a core tree net that the macro clock buffers took to 9 after the
+       late gates had moved onto it.
+     - medium
+     - ECO round 4 (``flow/eco_hold.tcl``) splits any clock net over the limit, and the macro taps of
+       ``lp/cts.tcl`` keep under it.
+     - The electrical check of r31's final layout.
+   * - F10
+     - A scan lockup latch of chain 7 read 197.79 ps on its clock pin at the typical corner (limit 150 ps), because
+       round 2's sink buffers look at register clock pins only.
+     - medium
+     - ECO round 4 buffers every register and latch clock pin over 0.20 ns at the slow corner.
+     - The clocks check of r31's final layout.
+   * - F11
+     - With one ``[[inserted]]`` entry at the synthesis stage, the equivalence of the final netlist with the
+       synthesized one compared the scan chains with scan_en free, and 11,321 registers differed.
+     - medium
+     - Two entries: the clock gates' test_mode at synthesis, the scan chains' scan_en and test_mode at layout.
+     - ``signoff run --only equiv`` on r31's first layout: 6 of 6 items pass.

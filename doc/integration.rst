@@ -242,9 +242,10 @@ DS3 framing and DS1 lock included, so a test program should wait at least that l
 Revisions
 ~~~~~~~~~
 
-Software tells the silicon revisions apart by the ID register (0x0000). PART (bits 31:16) reads 0x4D13 on every
-revision, and the revision is MAJOR (bits 15:8) and MINOR (bits 7:0). Software should check PART first and then
-compare the whole revision, not single bits of it.
+Software tells the designs apart by the ID register (0x0000). PART (bits 31:16) reads 0x4D13 on every revision,
+and the revision is MAJOR (bits 15:8) and MINOR (bits 7:0). Software should check PART first and then compare the
+whole revision, not single bits of it. Releases 1.2 and 1.3 share one ID, because their function and registers are
+the same, and only the package marking tells their silicon apart.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +260,9 @@ compare the whole revision, not single bits of it.
    * - 1.2
      - 0x4D130102
      - C2 0x01 (equipped, non-specific) counts as a match for PLM, so such a path raises no PLM.
+   * - 1.3
+     - 0x4D130102
+     - Release 1.2's function in a layout of lower power, with release 1.0's die, pads and pin order.
 
 On release 1.0 silicon a path whose C2 is 0x01 raises PLM after 5 SPEs, and with it RDI-P towards the far end.
 Software that has to carry such paths on that silicon can mask the PLM interrupt of the STS-1 (INT_MASK0 bit
@@ -270,6 +274,12 @@ abstract and the board timing stand. The masks that change are Metal1 to Metal5 
 680 by 400 um area around the receive demapper and the register file (``eco/mask_list.txt`` of the hand-off). The
 worst setup and hold slack of every mode and corner are release 1.0's. The paths through the change keep 1.7 ns of
 setup at the slow corner.
+
+Release 1.3 is a new layout of release 1.2's function on release 1.0's die, with the same pads in the same order, so
+a board sees the same pins, port budgets and supplies and a lower supply current. Its first layout (run r31) draws
+86.0 mW on the workload against release 1.0's 117.3 mW, so the core supply carries about 64 mA at 1.2 V in place of
+90 mA. Release 1.3 is not signed off yet: r31 misses the port skew of the shift and capture clocks, which a tester
+sees as the telecom bus pins changing up to 1.84 ns later than the scan pins in those modes.
 
 Test
 ----

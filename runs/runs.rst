@@ -440,3 +440,23 @@ something are beside this file.
      - 0
      - 2.306
      - r29
+   * - release 1.3 analysis: release 1.0's power by class, unit and clock tree, enable groups and duty
+     - release 1.2's function
+     - analysis of r29's release 1.0 layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - r30
+   * - release 1.3 first layout: clock gates in synthesis, tree for power, ECO round 4
+     - release 1.2's function, 622 clock gates
+     - final layout; sign-off fails port skew of the shift and capture clocks; 86.0 mW
+     - +0.141
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 2.173
+     - r31

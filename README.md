@@ -12,7 +12,8 @@ The routed chip of the release run r25, which r27 rebuilt with the same database
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
 **Status: release 1.2, signed off by the release run r29; releases 1.0 and 1.1 are signed off by the same run,
-as by r25 and r27 before it.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
+as by r25 and r27 before it. Release 1.3, the low-power layout, draws 86.0 mW on the workload (goal 100 mW) and is
+not signed off yet (run r31, section Release 1.3).** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
 a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C11 for the latest). Release
 1.1 adds the scan capture mode (row C10) and changes no cell of the layout (run r26). Release 1.2 takes C2 of 0x01
 as a match for PLM and reads ID 0x4D130102 (row C11), as a metal-only ECO on release 1.0's layout from two spare
@@ -97,7 +98,9 @@ must fail, and the pad list check on the committed list and on nine changed copi
 (`make check-capture-gate-cases`), where the good set must pass and six bad ones fail. For release 1.2 it runs
 `signoff run signoff/lodicule_m13_plm.toml --only lock,design,bench` on the patched copy (`make plm-bench`), the
 new vector case on release 1.0's RTL, which must fail on its PLM reads alone (`make check-plm-mustfail`), and the
-patched model's tests with its vectors against the patched ones (`make check-plm-cases`).
+patched model's tests with its vectors against the patched ones (`make check-plm-cases`). For release 1.3 it runs
+`signoff run signoff/lodicule_m13_lp.toml --only lock,design,bench` (`make lp-bench`) and takes release 1.3's flow
+through placement with the same checks and `--early` (`make lp-ci-place lp-early`), beside release 1.0's.
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and views, runs the capture stage of release
 1.1 (`make capture-eco`) and the PLM ECO of release 1.2 (`make plm-eco plm-gds plm-views plm-timing plm-synth`),
@@ -134,7 +137,11 @@ instead, the runs then one after the other.
 | `plm-cases-patch` | regenerates `eco/plm/cases.patch` from the patched model |
 | `own-checks-plm` | release 1.2's own checks: spare use against the change list, the mask list against release 1.0's GDS, connections and rerouted nets against the change list, and the checks of `own-checks` on the ECO's files and the copy's RTL |
 | `check-eco-cases` | the three ECO checks on bad copies of a database and of a GDS, which must fail |
-| `handoff` | the hand-off in build/handoff, or with `HANDOFF_RELEASE=1.1` or `1.2` that of release 1.1 in build/handoff_1_1 or of release 1.2 in build/handoff_1_2, described below |
+| `handoff` | the hand-off in build/handoff, or with `HANDOFF_RELEASE=1.1`, `1.2` or `1.3` that of release 1.1, 1.2 or 1.3 in build/handoff_1_1, build/handoff_1_2 or build/handoff_1_3, described below |
+| `lp-synth`, `lp-place`, `lp-cts`, `lp-route`, `lp-eco`, `lp-gds`, `lp-views` | release 1.3's flow (`lp/lp.mk`): release 1.0's stages with `lp/synth.tcl` and `lp/cts.tcl` and ECO round 4, in build/lp at 8 threads |
+| `lp-bench`, `lp-ci-place`, `lp-early` | release 1.3's bench on the copy's RTL, and its flow through placement with the placement checks and `--early` (in CI) |
+| `lp-enables` | the enable groups of release 1.2's function and their duty on the workload (`lp/enables.py`) |
+| `own-checks-lp` | release 1.3's own checks: those of `own-checks` on its layout, the pad list against release 1.0's, and the power and clock tree reports of releases 1.0 and 1.3 side by side |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
 | `bench` | the sign-off bench on the RTL |
 
@@ -146,7 +153,9 @@ A stage is redone when the content of its inputs changes, not their dates. `THRE
 `make handoff` collects the hand-off of release 1.0 from a finished run in build/handoff,
 `make handoff HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1, and `make handoff HANDOFF_RELEASE=1.2`
 that of release 1.2 in build/handoff_1_2, from build/plm, build/signoff/lodicule_m13-plm and build/own_plm, with the
-ECO's change list, the mask list and the slack comparison added. It reads the final layout in
+ECO's change list, the mask list and the slack comparison added. `make handoff HANDOFF_RELEASE=1.3` collects
+release 1.3's in build/handoff_1_3 from build/lp, build/signoff/lodicule_m13-lp and build/own_lp; it has not been
+made, since release 1.3 is not signed off. It reads the final layout in
 build/flow, the views in build/flow/views (release 1.1: build/capture/views, with the capture SDC), the sign-off
 output in build/signoff/lodicule_m13 (release 1.1: build/signoff/lodicule_m13-capture) and the own checks in
 build/own, and runs no flow stage (`FLOW_OUT`, `SIGNOFF_OUT`, `HANDOFF_CHECKS_FROM` and `HANDOFF_DIR` point it
@@ -320,6 +329,58 @@ the aim of 0.005 ns (at most 0.032 ns, each keeping over 2.3 ns of setup or 0.2 
 take about 44 s together, over the 40 s that the sign-off command suggests, which it notes; and the open items of
 releases 1.0 and 1.1 stand.
 
+## Release 1.3
+
+Release 1.3 is release 1.2's function (the copy that `make plm-src` writes, ID 0x4D130102) in a new layout of lower
+power, on release 1.0's die, pad ring, pins and pin order, so that it drops into release 1.0's package and board. The
+RTL and testbench are release 1.2's, and releases 1.0 to 1.2 are built as before: `make` still rebuilds release
+1.0's database with r25's sha256 from the shared scripts. **Release 1.3 is not signed off yet** (run r31, below).
+
+Where release 1.0's 117.3 mW go, and why these measures, is in `runs/r30_power_plan.rst`: 80 mW are clocking, 36.4
+of them in 7,076 registers that no gate feeds, 19.9 in buf_8 leaf drivers and 19.5 in the tree above them, its
+dummy loads and its balancing chains. What release 1.3 changes, in its own scripts and build folder (`lp/`,
+build/lp, 8 threads):
+
+- `lp/synth.tcl` is release 1.0's synthesis with yosys `clockgate` ahead of flop mapping: every group of four or
+  more registers that loads through one enable goes behind an sg13g2_slgcp_1 whose test enable is `test_mode`, as
+  the RTL's own gates have it (`lp/gate_test_enable.py`). The enables are high on 2.9% of the workload's cycles
+  (`make lp-enables`).
+- `lp/cts.tcl` builds the trees with sg13g2_buf_2 leaves, buffers every 300 um and no dummy loads, leaves the
+  gates' nets to its own small trees, and balances late gated registers by moving their gates to earlier taps
+  instead of chains of buffers ahead of early ones.
+- ECO round 4 (`flow/eco_hold.tcl`, which only release 1.3 runs) splits clock nets over the fanout limit, buffers
+  slow register and latch clock pins and puts delay cells ahead of the hold endpoints that round 3 leaves.
+- `signoff/lodicule_m13_lp.toml` (lodicule_m13-lp) includes the locked `signoff/lodicule_m13_lp.limits.toml`, which
+  holds the workload's power to at most 100 mW, and has the modes func, shift and capture and a `[frozen]` table
+  that keeps release 1.0's pins, pin order and outline. `make own-checks-lp` runs release 1.0's own checks on
+  release 1.3's layout, the pad list against release 1.0's, and the power and clock tree reports of both releases
+  side by side (`lp/power_breakdown.py`, `lp/clock_report.py`).
+
+| figure | release 1.0 (r25) | release 1.3 (r31) |
+|---|---|---|
+| power on the workload, typical corner, func mode | 117.3 mW | 86.0 mW (goal at most 100 mW) |
+| registers, clock tree and gates | 40.8 and 39.8 mW | 29.2 and 20.8 mW |
+| cells at synthesis, clock gates | 51,812, 189 | 44,918, 622 |
+| register clock arrival at slow, mean | 3.22 ns | 2.79 ns |
+| routed database before the ECO, setup at slow | -0.550 ns | -0.326 ns |
+| setup at slow after the ECO | +0.008 ns | +0.141 ns |
+| ECO clock delay cells | 2 | 0 |
+
+What stands open for release 1.3:
+
+- The sign-off of r31's final layout fails the port skew of the shift and capture clocks: the telecom bus port
+  registers come 1.84 ns after the mean port register (limit 1.2 ns). The test clock mux hangs at a leaf of the
+  core tree, which is 0.7 ns lower than release 1.0's, and the DS1 drop interface's gate adds 1.17 ns. The second
+  layout (commit be81538, run r32) moves the muxes' core clock input to a tap that balances the trees and keeps the
+  DS1 drop interface on hold muxes; it has not been run to the end.
+- The release run of all four releases from a clean checkout has not been made. `make signoff` builds release
+  1.3's flow beside release 1.0's and signs off lodicule_m13-lp after the other three; `RELEASES=1.3` limits a run
+  to release 1.3's line and release 1.0's flow, and `RELEASES="1.0 1.1 1.2"` repeats r29.
+- Release 1.3 reads release 1.2's ID, because its function and registers are release 1.2's and the bench is locked.
+  Software tells the designs apart by the ID, and only the package marking tells the silicon of releases 1.2 and 1.3
+  apart.
+- Power recovery by downsizing after route was not tried.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
@@ -339,6 +400,7 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, GDS, ECO and view scripts |
 | scripts/ | the floorplan check, the project's own sign-off checks, the pad list and the hand-off collection |
 | eco/ | the capture stage of release 1.1 (capture timing by clock tree, the gate that decides the ECO, the capture SDC view); the PLM ECO of release 1.2 (the patches in eco/plm/, the copy, the finder, edit, routing and finishing scripts, the slack comparison, the own checks' rules) and their make rules |
-| signoff/ | the sign-off configurations of release 1.0 (lodicule_m13), release 1.1 (lodicule_m13-capture) and release 1.2 (lodicule_m13-plm) and the locked limits |
+| lp/ | release 1.3's line: synthesis with clock gates, the clock tree, its settings, the enable-duty analysis, the power and clock tree reports, its own checks and their make rules |
+| signoff/ | the sign-off configurations of release 1.0 (lodicule_m13), release 1.1 (lodicule_m13-capture), release 1.2 (lodicule_m13-plm) and release 1.3 (lodicule_m13-lp), and the locked limits |
 | doc/ | specification, interface, integration notes, pad list and design review |
 | runs/ | run table, run records, the sign-off record, the layout picture and the hand-off's manifest and excerpts |

@@ -128,3 +128,41 @@ Round 4 and the second sign-off run
 
 Round 4 split the two nets (``eco_clksplit_*``), buffered the slow clock pins (``eco_sinkbuf_*``) and put one
 sg13g2_dlygate4sd2_1 ahead of the scan input, which read +0.092 ns of hold before routing.
+Rounds 1 to 3 of the second make run gave the first run's figures to the picosecond. After round 4 the final timing
+reads setup +0.141 ns at the slow corner in func mode and hold +0.020 ns at the fast corner (+0.027 ns slow), in
+func and shift, with no router violation.
+
+The second sign-off run (``build/signoff/lodicule_m13-lp``, without ``--release``) passed slack (57 of 57, every
+mode and corner, capture too), electrical (28 of 28), equiv (6 of 6, compared with scan_en and test_mode at 0),
+frozen, crossings, grid, antenna, placement, parasitics, corners and the constraint checks. The clocks check passes
+the clock pin slew and fails only the port skew of the shift and capture clocks: 1.84 ns against 1.2 ns, the
+register ``u_core/u_ds1_drop_if.ds1_drop_trib[3]`` at 4.384 ns against a mean of 2.544 ns at the slow corner, 27 of
+67 port registers over. In those modes the core clock reaches the telecom bus tree through the test clock mux
+``u_core/u_clk_tb_mux``, which the tree builder hung at a leaf of the core tree (2.11 ns), then the bus tree
+(0.94 ns) and, for the DS1 drop registers, their gate and its buffer (1.17 ns). Release 1.0's deeper core tree put
+its mean port register 0.7 ns later, which kept the same structure inside the limit.
+
+The project's own checks on the final layout pass: decap, spares, routing layers, clocks (func, shift and capture,
+slews reported and not held), utilization, the four-state run on the copy, scan shift through every chain, MBIST
+with ID 0x4D130102, and the pad list, which equals release 1.0's. The pad list check fails, as it must, on a copy of
+release 1.0's database with two north pads swapped.
+
+The second layout
+-----------------
+
+Commit be81538 changes three settings for the next layout: the test clock muxes take the core clock from the tap of
+the core tree whose arrival balances the registers behind them with the free ones, the DS1 drop interface keeps its
+hold muxes (its enables are high on 52% of the cycles, so its gate saved nothing), and each gate that drives more
+than one buffer gets an sg13g2_buf_8 beside it. Its flow had reached the ECO when this record was written. On its
+routed database with the first ECO round's extraction, the project's clock report reads the shift clock's arrivals
+at 1.920 to 3.307 ns at the slow corner (mean 2.644), against 2.123 to 4.632 ns in r31's final layout, so the port
+skew should come under the limit. It has not been signed off.
+
+What was not done
+-----------------
+
+- The record run with ``--record`` and the release run of the four releases from a clean checkout.
+- Release 1.0 was not rebuilt after the shared flow files changed (variables in ``flow/flow.mk`` and
+  ``flow/backend.mk``, ECO round 4 in ``flow/eco.tcl``, which release 1.0 does not run), so its sha256 regression is
+  still to be shown.
+- The hand-off of release 1.3, and power recovery by downsizing after route.

@@ -89,9 +89,11 @@ def read_report_line(corner, clock, line):
         corner["unannotated_drivers"] = int(words[1])
     elif words[0] == "clock":
         clock = corner["clocks"].setdefault(words[1], {"period": float(words[3]), "sinks": [], "cells": [],
-                                                       "nets": [], "skew_text": {}})
+                                                       "nets": [], "idle": [], "skew_text": {}})
     elif words[0] == "net":
         corner["clocks"][words[1]]["nets"].append(unescape(line.split(" ", 2)[2]))
+    elif words[0] == "idle":
+        corner["clocks"][words[1]]["idle"].append(unescape(line.split(" ", 2)[2]))
     elif words[0] == "sink":
         arrival = None if words[4] == "none" else float(words[4])
         corner["clocks"][words[1]]["sinks"].append((words[2], int(words[3]), arrival, unescape(words[5])))
@@ -144,6 +146,7 @@ def corner_figures(name, clock, capacitance, figures, corner):
     if missing:
         raise InputError(f"{name} at {corner}: {len(missing)} clock nets are not in the SPEF, first {missing[:3]}")
     add("Wire capacitance", "clock nets", len(clock["nets"]), "")
+    add("Wire capacitance", "tree nets that drive nothing", len(clock["idle"]), "")
     add("Wire capacitance", "total (pF)", math.fsum(capacitance[net] for net in clock["nets"]), "pF")
     add("Insertion delay", "min (ns)", min(arrivals), "ns")
     add("Insertion delay", "mean (ns)", mean(arrivals), "ns")

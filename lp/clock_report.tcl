@@ -69,8 +69,10 @@ foreach clock [all_clocks] {
         lassign $item net level
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
-        # The port's own net runs from the bond pad to the pad cell, outside the tree
-        if {![llength [$net getBTerms]]} { lappend lines "net $name [$net getName]" }
+        # The port's own net runs from the bond pad to the pad cell, outside the tree. A tree net that drives
+        # nothing has no wire to extract and is listed apart.
+        set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+        if {![llength [$net getBTerms]]} { lappend lines "[expr {$loads ? "net" : "idle"}] $name [$net getName]" }
         foreach pin [$net getITerms] {
             if {![$pin isInputSignal]} continue
             set inst [$pin getInst]

@@ -142,6 +142,42 @@ register ``u_core/u_ds1_drop_if.ds1_drop_trib[3]`` at 4.384 ns against a mean of
 (0.94 ns) and, for the DS1 drop registers, their gate and its buffer (1.17 ns). Release 1.0's deeper core tree put
 its mean port register 0.7 ns later, which kept the same structure inside the limit.
 
+Power of the final layout is 86.03 mW (the first run's 86.01 mW, plus round 4's nine cells). The breakdowns of both
+releases and the two clock trees side by side are in ``runs/r31_reports/`` (``make own-lp-power``, with release 1.0's
+files from r29's build folder). For ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.3
+   * - levels from the pad to a register, max / mean
+     - 17 / 15.3
+     - 10 / 8.8
+   * - tree cells (gates, buffers, loads)
+     - 4,600
+     - 3,187
+   * - wire capacitance, slow (pF)
+     - 114.7
+     - 119.9
+   * - insertion delay at slow, min / mean / max (ns)
+     - 2.970 / 3.317 / 4.260
+     - 2.123 / 2.631 / 3.543
+   * - insertion delay at fast, min / mean / max (ns)
+     - 1.229 / 1.365 / 1.847
+     - 0.865 / 1.074 / 1.445
+   * - spread over the registers, slow (ns)
+     - 1.289
+     - 1.420
+   * - clock network power, typical (mW)
+     - 39.18
+     - 20.05
+
+The tree has more wire than release 1.0's, most of it in the gated trees, which toggle on 3% of the cycles. Seven
+tree nets (six of ``clk_core``, one of ``clk_tb``) drive nothing: leaf buffers whose loads all moved to other taps.
+They cost about 3 uW each and are left for the next layout.
+
 The project's own checks on the final layout pass: decap, spares, routing layers, clocks (func, shift and capture,
 slews reported and not held), utilization, the four-state run on the copy, scan shift through every chain, MBIST
 with ID 0x4D130102, and the pad list, which equals release 1.0's. The pad list check fails, as it must, on a copy of

@@ -176,7 +176,8 @@ files from r29's build folder). For ``clk_core``:
 
 The tree has more wire than release 1.0's, most of it in the gated trees, which toggle on 3% of the cycles. Seven
 tree nets (six of ``clk_core``, one of ``clk_tb``) drive nothing: leaf buffers whose loads all moved to other taps.
-They cost about 3 uW each and are left for the next layout.
+They cost about 3 uW each and are left for the next layout. Hold repair put in 1,757 hold cells, more than release
+1.0's 1,202, although they draw only 0.36 mW: the gated registers' spread of arrival makes more short paths.
 
 The project's own checks on the final layout pass: decap, spares, routing layers, clocks (func, shift and capture,
 slews reported and not held), utilization, the four-state run on the copy, scan shift through every chain, MBIST

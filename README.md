@@ -359,11 +359,12 @@ build/lp, 8 threads):
 | figure | release 1.0 (r25) | release 1.3 (r31) |
 |---|---|---|
 | power on the workload, typical corner, func mode | 117.3 mW | 86.0 mW (goal at most 100 mW) |
-| registers, clock tree and gates | 40.8 and 39.8 mW | 29.2 and 20.8 mW |
+| registers; clock network (gates, buffers, loads, chains) | 40.8; 39.8 mW | 29.2; 20.5 mW |
+| hold cells | 1,202 | 1,757 |
 | cells at synthesis, clock gates | 51,812, 189 | 44,918, 622 |
 | register clock arrival at slow, mean | 3.22 ns | 2.79 ns |
 | routed database before the ECO, setup at slow | -0.550 ns | -0.326 ns |
-| setup at slow after the ECO | +0.008 ns | +0.141 ns |
+| setup at slow after the ECO; hold at fast | +0.008 ns; +0.033 ns | +0.141 ns; +0.020 ns |
 | ECO clock delay cells | 2 | 0 |
 
 What stands open for release 1.3:

@@ -193,7 +193,8 @@ hold muxes (its enables are high on 52% of the cycles, so its gate saved nothing
 than one buffer gets an sg13g2_buf_8 beside it. Its flow had reached the ECO when this record was written. On its
 routed database with the first ECO round's extraction, the project's clock report reads the shift clock's arrivals
 at 1.920 to 3.307 ns at the slow corner (mean 2.644), against 2.123 to 4.632 ns in r31's final layout, so the port
-skew should come under the limit. It has not been signed off.
+skew should come under the limit. Run r32 (``runs/r32_release_1_3_second_layout.rst``) took it to the end: the
+clocks, slack and electrical checks of its final layout pass.
 
 What was not done
 -----------------

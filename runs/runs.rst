@@ -460,3 +460,13 @@ something are beside this file.
      - 0
      - 2.173
      - r31
+   * - release 1.3 second layout: test clock muxes on balancing taps, DS1 drop interface on hold muxes
+     - release 1.2's function, 621 clock gates
+     - final layout; sign-off clocks, slack and electrical pass, the rest not run
+     - +0.118
+     - 0
+     - +0.033
+     - 0
+     - 0
+     -
+     - r32

@@ -13,7 +13,7 @@ corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at
 
 **Status: release 1.2, signed off by the release run r29; releases 1.0 and 1.1 are signed off by the same run,
 as by r25 and r27 before it. Release 1.3, the low-power layout, draws 86.0 mW on the workload (goal 100 mW) and is
-not signed off yet (run r31, section Release 1.3).** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
+not signed off yet (runs r31 and r32, section Release 1.3).** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
 a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C11 for the latest). Release
 1.1 adds the scan capture mode (row C10) and changes no cell of the layout (run r26). Release 1.2 takes C2 of 0x01
 as a match for PLM and reads ID 0x4D130102 (row C11), as a metal-only ECO on release 1.0's layout from two spare
@@ -372,8 +372,10 @@ What stands open for release 1.3:
 - The sign-off of r31's final layout fails the port skew of the shift and capture clocks: the telecom bus port
   registers come 1.84 ns after the mean port register (limit 1.2 ns). The test clock mux hangs at a leaf of the
   core tree, which is 0.7 ns lower than release 1.0's, and the DS1 drop interface's gate adds 1.17 ns. The second
-  layout (commit be81538, run r32) moves the muxes' core clock input to a tap that balances the trees and keeps the
-  DS1 drop interface on hold muxes; it has not been run to the end.
+  layout (run r32, commit be81538, `runs/r32_release_1_3_second_layout.rst`) moves the muxes' core clock input to a
+  tap that balances the trees and keeps the DS1 drop interface on hold muxes. Its clocks, slack and electrical
+  checks pass (setup +0.118 ns, hold +0.033 ns); the rest of its sign-off, its own checks and the record run have
+  not been run.
 - The release run of all four releases from a clean checkout has not been made. `make signoff` builds release
   1.3's flow beside release 1.0's and signs off lodicule_m13-lp after the other three; `RELEASES=1.3` limits a run
   to release 1.3's line and release 1.0's flow, and `RELEASES="1.0 1.1 1.2"` repeats r29.

@@ -69,8 +69,12 @@ ci:
 # LP_SIGNOFF_JOBS, since four runs side by side need more memory than the machine has. The project's own checks
 # follow on each layout. SIGNOFF_ARGS go to every sign-off run: --release for a release; --record writes the
 # configurations' figures to runs/signoff.csv. RELEASES limits a run to some releases; release 1.0's flow runs in
-# every case, because release 1.3's [frozen] table starts from its final database.
+# every case, because release 1.3's [frozen] table starts from its final database. RELEASES=1.3 runs release 1.3's
+# line alone: the flows of releases 1.0 and 1.3, release 1.3's sign-off and its own checks.
 RELEASES ?= 1.0 1.1 1.2 1.3
+# A run of release 1.3 without release 1.0 still needs release 1.0's power per instance for the own power and clock
+# tree comparison: the sign-off command's power check alone writes it here (no sign-off of release 1.0)
+START_POWER_OUT := build/signoff/lodicule_m13_power
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 LP_SIGNOFF_JOBS ?= 10
@@ -84,6 +88,9 @@ signoff:
 	$(if $(filter 1.3,$(RELEASES)),($(MAKE) lp-gds lp-views > $(FLOW_OUT)/lp_flow.log 2>&1; \
 		echo $$? > $(FLOW_OUT)/lp_flow.status) &)
 	$(MAKE) gds views
+	$(if $(filter 1.3,$(RELEASES)),$(if $(filter 1.0,$(RELEASES)),,signoff run $(CONFIG) -D flow=$(FLOW_OUT) --only power \
+		-j $(SIGNOFF_JOBS) --out $(START_POWER_OUT) > $(FLOW_OUT)/signoff_power_1_0.log 2>&1; \
+		echo $$? > $(FLOW_OUT)/signoff_power_1_0.status; cat $(FLOW_OUT)/signoff_power_1_0.log))
 	$(if $(filter 1.1,$(RELEASES)),$(MAKE) capture-eco)
 	$(if $(filter 1.2,$(RELEASES)),$(MAKE) plm-eco plm-gds plm-views plm-timing plm-synth)
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -109,11 +116,13 @@ signoff:
 		cat $(FLOW_OUT)/signoff_$$name.log)
 	$(if $(filter 1.0,$(RELEASES)),$(MAKE) own-checks CHECK_FINAL=$(FLOW_OUT)/final)
 	$(if $(filter 1.2,$(RELEASES)),$(MAKE) own-checks-plm)
-	$(if $(filter 1.3,$(RELEASES)),$(MAKE) own-checks-lp)
+	$(if $(filter 1.3,$(RELEASES)),$(MAKE) own-checks-lp $(if $(filter 1.0,$(RELEASES)),,START_SIGNOFF_OUT=$(START_POWER_OUT)))
 	@for config in $(ALL_CONFIGS); do \
 		status=$$(cat $(FLOW_OUT)/signoff_$$(basename $$config .toml).status); \
 		test "$$status" = 0 || { echo "signoff run of $$config exited with $$status"; exit 1; }; \
 	done
+	$(if $(filter 1.3,$(RELEASES)),$(if $(filter 1.0,$(RELEASES)),,@test "$$(cat $(FLOW_OUT)/signoff_power_1_0.status)" = 0 \
+		|| { echo "the power run of release 1.0 failed"; exit 1; }))
 
 clean:
 	rm -rf build/flow build/signoff build/capture build/own build/plm build/own_plm build/lp build/own_lp

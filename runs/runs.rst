@@ -470,3 +470,13 @@ something are beside this file.
      - 0
      -
      - r32
+   * - release 1.3 record run: sign-off with --record on r32's final layout
+     - release 1.2's function, 621 clock gates
+     - SIGNOFF PASS lodicule_m13-lp, 30 checks; 85.63 mW
+     - +0.118
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.171
+     - r33

@@ -352,8 +352,8 @@ Two smaller points were taken into the plan without a row: the scan flop count i
 about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so it reads about 0.3 points below the
 project's figure. The frozen netlist has 11,351 flops in chains of 1,418 and 1,419.
 
-Rows F1 to F3 come from the review of the release 1.3 plan, and rows F4 to F11 from release 1.3's own runs (r30 and
-r31).
+Rows F1 to F3 come from the review of the release 1.3 plan, rows F4 to F11 from release 1.3's own runs (r30 and
+r31), and rows F12 and F13 from its record and release runs (r33 and r34).
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,8 @@ r31).
      - ``lp/cts.tcl`` moves each test clock mux's core clock input to the tap of the core tree that balances the
        registers behind it with the free ones, and the DS1 drop interface keeps its hold muxes (its enables are high
        on 52% of the cycles, so its gate saved nothing).
-     - The clocks check of the sign-off run on release 1.3's second layout (r32), not yet run.
+     - The clocks check of the sign-off runs r33 (``--record``) and r34 (``--release``) on release 1.3's second
+       layout: 18 of 18 items, port skew 0.626 ns.
    * - F9
      - Two clock nets of release 1.3's first layout drove more than 8 loads: the root of ``clk_spi``'s tree (16
        tree buffers, from the tree builder) and a core tree net that the macro clock buffers took to 9 after the
@@ -449,3 +450,20 @@ r31).
      - medium
      - Two entries: the clock gates' test_mode at synthesis, the scan chains' scan_en and test_mode at layout.
      - ``signoff run --only equiv`` on r31's first layout: 6 of 6 items pass.
+   * - F12
+     - The sign-off's lock check compares the project's copy of the locked files with the specification's lock
+       beside the checkout's folder. r34's clone stood in a folder with no such lock beside it, so the check read
+       not applicable there and the release run's verdict did not include it.
+     - low
+     - The lock check ran on a checkout of the same commit that has the lock beside it (3 of 3 items pass), as in
+       r33 and in CI. A release clone is best made beside the project's checkout.
+     - ``signoff run signoff/lodicule_m13_lp.toml --only lock`` at 91e269f (``runs/r34_release_1_3.rst``).
+   * - F13
+     - The project's clock report reads 0.420 ns at the typical corner at the input of one leaf buffer of the core
+       tree (``clkbuf_leaf_610_core_clk_core_regs``), and 0.635 ns at the slow corner at the clock pad's output. No
+       check holds slews inside the tree: the sign-off holds the clock pins of registers and macros (117.8 ps) and
+       the Liberty limits (electrical passes).
+     - low
+     - None in release 1.3: the slews are reported, not held (row F1), and the figure is listed among its open
+       points.
+     - ``make own-checks-lp`` (``runs/r34_reports/own_clocks.txt``).

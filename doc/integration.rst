@@ -276,10 +276,11 @@ worst setup and hold slack of every mode and corner are release 1.0's. The paths
 setup at the slow corner.
 
 Release 1.3 is a new layout of release 1.2's function on release 1.0's die, with the same pads in the same order, so
-a board sees the same pins, port budgets and supplies and a lower supply current. Its first layout (run r31) draws
-86.0 mW on the workload against release 1.0's 117.3 mW, so the core supply carries about 64 mA at 1.2 V in place of
-90 mA. Release 1.3 is not signed off yet: r31 misses the port skew of the shift and capture clocks, which a tester
-sees as the telecom bus pins changing up to 1.84 ns later than the scan pins in those modes.
+a board sees the same pins, port budgets and supplies and a lower supply current. Its signed-off layout (release
+run r34) draws 85.6 mW on the workload against release 1.0's 117.3 mW; without the pads' 8.9 mW, the core supply
+carries about 64 mA at 1.2 V in place of 90 mA. The port registers' clock arrivals spread by at most 0.63 ns
+(release 1.0: 0.98 ns; the specification allows 1.2 ns), so the output timing at the pins stays within release
+1.0's budgets, which the sign-off holds in func, shift and capture.
 
 Test
 ----

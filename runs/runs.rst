@@ -480,3 +480,13 @@ something are beside this file.
      - 0
      - 2.171
      - r33
+   * - release 1.3 release run: clean checkout, RELEASES=1.3, sign-off with --release, own checks, hand-off
+     - release 1.2's function, 621 clock gates
+     - SIGNOFF PASS lodicule_m13-lp with --release, 30 checks; 85.63 mW; release 1.0 with r25's sha256
+     - +0.118
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 2.171
+     - r34

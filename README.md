@@ -11,9 +11,9 @@ bits of one channel per cycle in a fixed rotation.
 The routed chip of the release run r25, which r27 rebuilt with the same database: the pad ring with its bond pads, the two stacks of four macros at the south
 corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
-**Status: release 1.2, signed off by the release run r29; releases 1.0 and 1.1 are signed off by the same run,
-as by r25 and r27 before it. Release 1.3, the low-power layout, draws 86.0 mW on the workload (goal 100 mW) and is
-not signed off yet (runs r31 and r32, section Release 1.3).** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
+**Status: release 1.3, the low-power layout of release 1.2's function, signed off by the release run r34 at
+85.6 mW on the workload (goal 100 mW; release 1.0: 117.3 mW), section Release 1.3. Releases 1.0, 1.1 and 1.2 are
+signed off by the release run r29, as by r25 and r27 before it.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
 a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C11 for the latest). Release
 1.1 adds the scan capture mode (row C10) and changes no cell of the layout (run r26). Release 1.2 takes C2 of 0x01
 as a match for PLM and reads ID 0x4D130102 (row C11), as a metal-only ECO on release 1.0's layout from two spare
@@ -102,16 +102,21 @@ patched model's tests with its vectors against the patched ones (`make check-plm
 `signoff run signoff/lodicule_m13_lp.toml --only lock,design,bench` (`make lp-bench`) and takes release 1.3's flow
 through placement with the same checks and `--early` (`make lp-ci-place lp-early`), beside release 1.0's.
 
-`make signoff` rebuilds every stage from a clean checkout to the GDS and views, runs the capture stage of release
-1.1 (`make capture-eco`) and the PLM ECO of release 1.2 (`make plm-eco plm-gds plm-views plm-timing plm-synth`),
-then the sign-off command on the three configurations side by side, lodicule_m13 (release 1.0),
-lodicule_m13-capture (release 1.1) and lodicule_m13-plm (release 1.2), and last the project's own checks on release
-1.0's layout, which release 1.1 shares (`make own-checks`), and on release 1.2's (`make own-checks-plm`). It fails
-if any sign-off run or any own check fails. SIGNOFF_JOBS sets the jobs of each sign-off run (default THREADS).
-Times on 8 threads are given in the release sections below. A run without `--release` also runs the kit's extra DRC
-rules, which adds most of an hour to each configuration. They run outside CI. `SIGNOFF_ARGS=--release` holds every
-run to the release bars and compares its figures with `runs/signoff.csv`; `SIGNOFF_ARGS=--record` writes that file
-instead, the runs then one after the other.
+`make signoff` rebuilds every stage from a clean checkout to the GDS and views, with release 1.3's flow beside
+release 1.0's, runs the capture stage of release 1.1 (`make capture-eco`) and the PLM ECO of release 1.2
+(`make plm-eco plm-gds plm-views plm-timing plm-synth`), then the sign-off command on three configurations side by
+side, lodicule_m13 (release 1.0), lodicule_m13-capture (release 1.1) and lodicule_m13-plm (release 1.2), then on
+lodicule_m13-lp (release 1.3) alone, since four runs side by side need more memory than the machine has, and
+last the project's own checks on release 1.0's layout, which release 1.1 shares (`make own-checks`), on release
+1.2's (`make own-checks-plm`) and on release 1.3's (`make own-checks-lp`). It fails if any sign-off run or any own
+check fails. SIGNOFF_JOBS sets the jobs of each of the three runs (default THREADS), LP_SIGNOFF_JOBS those of
+lodicule_m13-lp (default 10). `RELEASES` limits a run to some releases: `RELEASES=1.3` builds release 1.0's and
+release 1.3's flows (release 1.3's `[frozen]` table starts from release 1.0's final database), runs the sign-off
+command's power check alone on release 1.0 (for the own power and clock tree comparison), and signs off release 1.3
+with its own checks; r34 ran it. Times on 8 threads are given in the release sections below. A run without
+`--release` also runs the kit's extra DRC rules, which adds most of an hour to each configuration. They run outside
+CI. `SIGNOFF_ARGS=--release` holds every run to the release bars and compares its figures with `runs/signoff.csv`;
+`SIGNOFF_ARGS=--record` writes that file instead, the runs then one after the other.
 
 | make target | what it does |
 |---|---|
@@ -154,8 +159,7 @@ A stage is redone when the content of its inputs changes, not their dates. `THRE
 `make handoff HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1, and `make handoff HANDOFF_RELEASE=1.2`
 that of release 1.2 in build/handoff_1_2, from build/plm, build/signoff/lodicule_m13-plm and build/own_plm, with the
 ECO's change list, the mask list and the slack comparison added. `make handoff HANDOFF_RELEASE=1.3` collects
-release 1.3's in build/handoff_1_3 from build/lp, build/signoff/lodicule_m13-lp and build/own_lp; it has not been
-made, since release 1.3 is not signed off. It reads the final layout in
+release 1.3's in build/handoff_1_3 from build/lp, build/signoff/lodicule_m13-lp and build/own_lp (r34 made it). It reads the final layout in
 build/flow, the views in build/flow/views (release 1.1: build/capture/views, with the capture SDC), the sign-off
 output in build/signoff/lodicule_m13 (release 1.1: build/signoff/lodicule_m13-capture) and the own checks in
 build/own, and runs no flow stage (`FLOW_OUT`, `SIGNOFF_OUT`, `HANDOFF_CHECKS_FROM` and `HANDOFF_DIR` point it
@@ -333,8 +337,11 @@ releases 1.0 and 1.1 stand.
 
 Release 1.3 is release 1.2's function (the copy that `make plm-src` writes, ID 0x4D130102) in a new layout of lower
 power, on release 1.0's die, pad ring, pins and pin order, so that it drops into release 1.0's package and board. The
-RTL and testbench are release 1.2's, and releases 1.0 to 1.2 are built as before: `make` still rebuilds release
-1.0's database with r25's sha256 from the shared scripts. **Release 1.3 is not signed off yet** (run r31, below).
+RTL and testbench are release 1.2's. Its layout is that of the release run r34 (`runs/r34_release_1_3.rst`), made
+from commit 74f9972 with r33's record added at 91e269f, and every figure of this section comes from r34 unless it
+names another run. r34 gave SIGNOFF PASS for lodicule_m13-lp with `--release` (30 checks, none open), 85.6 mW on the
+workload against the goal of at most 100 mW, every own check of release 1.3 passing, and release 1.0's final
+database rebuilt with r25's sha256 (5d6591c5...) from the shared scripts.
 
 Where release 1.0's 117.3 mW go, and why these measures, is in `runs/r30_power_plan.rst`: 80 mW are clocking, 36.4
 of them in 7,076 registers that no gate feeds, 19.9 in buf_8 leaf drivers and 19.5 in the tree above them, its
@@ -344,10 +351,11 @@ build/lp, 8 threads):
 - `lp/synth.tcl` is release 1.0's synthesis with yosys `clockgate` ahead of flop mapping: every group of four or
   more registers that loads through one enable goes behind an sg13g2_slgcp_1 whose test enable is `test_mode`, as
   the RTL's own gates have it (`lp/gate_test_enable.py`). The enables are high on 2.9% of the workload's cycles
-  (`make lp-enables`).
+  (`make lp-enables`). The DS1 drop interface keeps its hold muxes, since its enables are high on 52% of the cycles.
 - `lp/cts.tcl` builds the trees with sg13g2_buf_2 leaves, buffers every 300 um and no dummy loads, leaves the
-  gates' nets to its own small trees, and balances late gated registers by moving their gates to earlier taps
-  instead of chains of buffers ahead of early ones.
+  gates' nets to its own small trees, balances late gated registers by moving their gates to earlier taps instead of
+  chains of buffers ahead of early ones, and takes the test clock muxes' core clock from the tap that balances their
+  registers with the free ones.
 - ECO round 4 (`flow/eco_hold.tcl`, which only release 1.3 runs) splits clock nets over the fanout limit, buffers
   slow register and latch clock pins and puts delay cells ahead of the hold endpoints that round 3 leaves.
 - `signoff/lodicule_m13_lp.toml` (lodicule_m13-lp) includes the locked `signoff/lodicule_m13_lp.limits.toml`, which
@@ -356,32 +364,56 @@ build/lp, 8 threads):
   release 1.3's layout, the pad list against release 1.0's, and the power and clock tree reports of both releases
   side by side (`lp/power_breakdown.py`, `lp/clock_report.py`).
 
-| figure | release 1.0 (r25) | release 1.3 (r31) |
+| figure | release 1.0 (r25; sign-off figures of r29) | release 1.3 (r34) |
 |---|---|---|
-| power on the workload, typical corner, func mode | 117.3 mW | 86.0 mW (goal at most 100 mW) |
-| registers; clock network (gates, buffers, loads, chains) | 40.8; 39.8 mW | 29.2; 20.5 mW |
-| hold cells | 1,202 | 1,757 |
-| cells at synthesis, clock gates | 51,812, 189 | 44,918, 622 |
-| register clock arrival at slow, mean | 3.22 ns | 2.79 ns |
-| routed database before the ECO, setup at slow | -0.550 ns | -0.326 ns |
-| setup at slow after the ECO; hold at fast | +0.008 ns; +0.033 ns | +0.141 ns; +0.020 ns |
-| ECO clock delay cells | 2 | 0 |
+| power on the workload, typical corner, func mode | 117.3 mW | 85.6 mW (goal at most 100 mW) |
+| clock, sequential, combinational, macro, pad power | 39.8, 40.8, 10.6, 17.2, 8.9 mW | 20.3, 29.2, 10.1, 17.1, 8.9 mW |
+| clk_core network power (gates, tree, sinks), own report | 39.2 mW | 19.9 mW |
+| clk_core insertion delay at slow, min / mean / max | 2.970 / 3.317 / 4.260 ns | 2.138 / 2.633 / 3.127 ns |
+| cells at synthesis (sign-off count); clock gates in the layout | 51,877; 189 | 45,006; 622 (621 from synthesis, one copy from repair) |
+| hold cells | 1,202 | 1,399 |
+| routed database before the ECO, setup at slow (TNS) | -0.550 ns (-5.942 ns) | -0.027 ns (-0.030 ns) |
+| setup at slow after the ECO, func / shift / capture | +0.008 / +9.782 / +9.782 ns | +0.118 / +10.675 / +10.675 ns |
+| hold at fast, every mode | +0.033 ns | +0.033 ns |
+| ECO clock delay cells | 2 | 0 (6 sink buffers beside slow clock pins) |
+| clock pin slew at typical; port skew | 124.6 ps; 0.981 ns | 117.8 ps; 0.626 ns |
+| utilization (sign-off), IR drop | 61.56%, 1.06% | 57.97%, 0.77% |
+| DRC, LVS, antenna | 0, 25 of 25, 0 | 0, 25 of 25, 0 |
 
-What stands open for release 1.3:
+r34 took 3 hours 21 minutes on 8 threads from the empty build folder to the own checks: the two flows side by side
+2:17, then `make signoff RELEASES=1.3` 1:04, with the sign-off command 48 minutes of it. Its record gives each step,
+the table of release 1.0 against 1.3 by mode and corner, and the breakdowns by class, unit and clock tree
+(`runs/r34_reports/`). The hand-off
+(`make handoff HANDOFF_RELEASE=1.3 PAD_LIST_RUN=r34`) holds release 1.3's views with the SDC of the three modes,
+timing, power and IR reports, MBIST and scan shift rerun on its netlist, and a manifest (`runs/r34_handoff_1_3/`).
+`runs/r34_layout.png` is the final layout.
 
-- The sign-off of r31's final layout fails the port skew of the shift and capture clocks: the telecom bus port
-  registers come 1.84 ns after the mean port register (limit 1.2 ns). The test clock mux hangs at a leaf of the
-  core tree, which is 0.7 ns lower than release 1.0's, and the DS1 drop interface's gate adds 1.17 ns. The second
-  layout (run r32, commit be81538, `runs/r32_release_1_3_second_layout.rst`) moves the muxes' core clock input to a
-  tap that balances the trees and keeps the DS1 drop interface on hold muxes. Its clocks, slack and electrical
-  checks pass (setup +0.118 ns, hold +0.033 ns); the rest of its sign-off, its own checks and the record run have
-  not been run.
-- The release run of all four releases from a clean checkout has not been made. `make signoff` builds release
-  1.3's flow beside release 1.0's and signs off lodicule_m13-lp after the other three; `RELEASES=1.3` limits a run
-  to release 1.3's line and release 1.0's flow, and `RELEASES="1.0 1.1 1.2"` repeats r29.
+To rebuild release 1.3 as r34 did, clone the repository at commit 91e269f or later, make build/ an empty folder (or a
+link to one), and run:
+
+    make signoff RELEASES=1.3 THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
+    make handoff HANDOFF_RELEASE=1.3 PAD_LIST_RUN=r34
+
+Releases 1.0 to 1.2 are built as in their sections (`RELEASES="1.0 1.1 1.2"` runs the steps of r29); without `RELEASES`,
+`make signoff` builds and signs off all four, which has not been run as one run.
+
+Limits and open points of release 1.3:
+
 - Release 1.3 reads release 1.2's ID, because its function and registers are release 1.2's and the bench is locked.
   Software tells the designs apart by the ID, and only the package marking tells the silicon of releases 1.2 and 1.3
   apart.
+- r34 ran in two steps in one clone: the two flows first, while r33 wrote the record, then `make signoff` after the
+  clone took r33's record commit, which found every flow stage up to date (`runs/r34_release_1_3.rst`).
+- Hold cells rose to 1,399 against release 1.0's 1,202; they draw 0.21 mW. Nine tree buffers drive nothing, leaves
+  whose loads all moved to other taps (0.018 mW together). The SPI clock's tree is deeper than release 1.0's (13
+  levels against 5, and 0.94 ns of spread over its registers at slow against 0.02 ns) behind its four new gates;
+  the sign-off's slack and clocks checks pass it.
+- The sign-off's lock check read not applicable in r34's clone, whose folder had no specification lock beside it; on
+  a checkout of the same commit with the lock beside it, and in r33, it passed 3 of 3 (`doc/design_review.rst`
+  row F12).
+- The project's clock report reads 0.420 ns of slew at the typical corner at the input of one leaf buffer of the core
+  tree. No check holds slews inside the tree; the sign-off holds the register and macro clock pins (117.8 ps) and
+  the Liberty limits (row F13).
 - Power recovery by downsizing after route was not tried.
 
 ## Tools
@@ -389,7 +421,8 @@ What stands open for release 1.3:
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 3 and the IHP SG13G2 PDK under
 `$PDK_ROOT`. None of the kit's files are copied into the repository. The versions that made release 1.0 are listed in
-`runs/r25_release_1_0.rst`; releases 1.1 (r27) and 1.2 (r29) were made with the same versions.
+`runs/r25_release_1_0.rst`; releases 1.1 (r27), 1.2 (r29) and 1.3 (r34) were made with the same versions, and r34
+read the same checksums of the kit and the flow platform.
 
 ## Repository
 

@@ -275,7 +275,9 @@ What was not done
 -----------------
 
 - Releases 1.0 to 1.2 were not signed off again in this run: ``RELEASES=1.3`` leaves them on r29. ``make signoff``
-  over all four releases has not been run as one run.
+  over all four releases has not been run as one run. From the measured steps it would take about 5 hours 3 minutes
+  on 8 threads: r34's two flows (2:17), r29's ECO stages (0:13) and its three sign-off runs side by side (1:21),
+  r34's sign-off (0:48), and the own checks of r29 (0:15) and r34 (0:09).
 - The kit's extra DRC rules did not run in the release, as the sign-off command leaves them out of a release of over
   10,000 cells; they ran in r33 on the same layout and found no violation.
 - Power recovery by downsizing after route was not tried. Nine tree buffers that drive nothing (0.018 mW together)

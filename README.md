@@ -394,8 +394,11 @@ link to one), and run:
     make signoff RELEASES=1.3 THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
     make handoff HANDOFF_RELEASE=1.3 PAD_LIST_RUN=r34
 
-Releases 1.0 to 1.2 are built as in their sections (`RELEASES="1.0 1.1 1.2"` runs the steps of r29); without `RELEASES`,
-`make signoff` builds and signs off all four, which has not been run as one run.
+Without `RELEASES`, `make signoff` builds and signs off all four releases. From the measured steps that run would
+take about 5 hours 3 minutes on 8 threads (r34's two flows 2:17, r29's ECO stages 0:13 and three sign-off runs side
+by side 1:21, r34's sign-off 0:48, and the own checks of r29 and r34 0:24), over five hours, so the release run of
+release 1.3 was limited to its line with `RELEASES=1.3`, and releases 1.0 to 1.2 stand on r29. A run of all four
+has not been made. `RELEASES="1.0 1.1 1.2"` runs the steps of r29.
 
 Limits and open points of release 1.3:
 

@@ -302,10 +302,13 @@ def case_j1():
     case.notes.append("STS-1 #1: SPE 3 is cut after 400 bytes and SPE 4 starts right after it, so J1 moves once "
                       "and the DS3 loses 383 bytes of bits. It loses frame and reframes, and B3 is not checked "
                       "on SPE 4. The F, M, P, CP and FEBE counts of DS3 0 are not checked.")
+    case.injections.append(lambda tx, bus: bus.unmarked.update({(1, 3)}))
+    case.notes.append("STS-1 #2: SPE 3 carries no J1 marker, so 1,565 bytes pass without one and LOM stays clear. "
+                      "The marker of SPE 4 comes where the flywheel expects J1 and counts no J1 move.")
     case.injections.append(lambda tx, bus: bus.unmarked.update((2, k) for k in range(3, 6)))
-    case.notes.append("STS-1 #3: SPEs 3 to 5 carry no J1 marker. LOM is set at the last byte of SPE 3, the "
-                      "marker of SPE 6 clears it and counts a J1 move. The SPE position is kept by the "
-                      "783-byte flywheel, so the DS3 is untouched.")
+    case.notes.append("STS-1 #3: SPEs 3 to 5 carry no J1 marker. LOM is set at the first byte of SPE 4, the "
+                      "1,566th byte without a marker, and the marker of SPE 6 clears it with no J1 move. The SPE "
+                      "position is kept by the 783-byte flywheel, so the DS3 is untouched.")
     return case
 
 

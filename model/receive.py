@@ -70,7 +70,7 @@ class Sts1Demapper:
                 self.rx.alarm("sts_plm", d, 0, cycle)
         elif r == 3:
             g1 = spe[base]
-            if g1 >> 4:
+            if 1 <= g1 >> 4 <= 8:
                 self.rx.event(CNT_REI + d, cycle)
             if (g1 >> 3) & 1:
                 self.rdi_run += 1
@@ -477,16 +477,17 @@ class Receiver:
 
     def feed_spe(self, d, spe, row_cycles, length=SPE_BYTES, marked=True):
         demapper = self.demappers[d]
+        # since_j1 counts the bytes without a marker, and the flywheel expects J1 after each 783 bytes
+        before = demapper.since_j1
         if marked:
-            if demapper.locked and demapper.since_j1 != SPE_BYTES:
+            if demapper.locked and (before + 1) % SPE_BYTES:
                 self.event(CNT_J1_MOVE + d, row_cycles[0])
-            if demapper.since_j1 < SPE_BYTES:
+            if before + 1 < SPE_BYTES:
                 demapper.bip = None
             demapper.locked = True
-            demapper.since_j1 = 0
             self.alarm("sts_lom", d, 0, row_cycles[0])
-        before = demapper.since_j1
-        demapper.since_j1 += length
+            before = -1
+        demapper.since_j1 = before + length
         if before < STS_LOM_BYTES <= demapper.since_j1:
             self.alarm("sts_lom", d, 1, row_cycles[min(8, (STS_LOM_BYTES - before - 1) // SPE_COLUMNS)])
 

@@ -250,10 +250,34 @@ class ErrorDetection(unittest.TestCase):
         for k, spe in enumerate(spes):
             receiver.feed_spe(0, spe, [9 * k + r for r in range(9)], marked=k not in (3, 4, 5))
         lom = [(cycle, value) for cycle, name, _, value in receiver.transitions if name == "sts_lom"]
-        self.assertEqual(lom, [(9 * 3 + 8, 1), (9 * 6, 0)])
-        self.assertEqual(receiver.counters[27], 1)
+        self.assertEqual(lom, [(9 * 4, 1), (9 * 6, 0)])
+        self.assertEqual(receiver.counters[27], 0)
         self.assertEqual(receiver.counters[18], 0)
         self.assertEqual(receiver.state["ds3_lof"][0], 0)
+
+    def test_one_missing_j1_marker(self):
+        transmitter = random_transmitter(10)
+        spes = [transmitter.mappers[0].next_spe() for _ in range(6)]
+        receiver = Receiver()
+        for k, spe in enumerate(spes):
+            receiver.feed_spe(0, spe, [9 * k + r for r in range(9)], marked=k != 3)
+        self.assertEqual([name for _, name, _, _ in receiver.transitions if name == "sts_lom"], [])
+        self.assertEqual(receiver.counters[27], 0)
+
+    def test_early_j1_marker_moves(self):
+        transmitter = random_transmitter(10)
+        spes = [transmitter.mappers[0].next_spe() for _ in range(6)]
+        receiver = Receiver()
+        for k, spe in enumerate(spes):
+            receiver.feed_spe(0, spe, [9 * k + r for r in range(9)], length=400 if k == 3 else 783)
+        self.assertEqual(receiver.counters[27], 1)
+
+    def test_rei_values_above_eight(self):
+        values = [0, 3, 9, 15, 8, 12, 1, 10]
+        poh = [lambda k: {"rei": values[k - 1]} if 1 <= k <= len(values) else {}, None, None]
+        transmitter = random_transmitter(8, poh=poh)
+        receiver = loop(transmitter, len(values) + 3)
+        self.assertEqual(receiver.counters[24], 3)
 
     def test_path_alarms(self):
         poh = [lambda k: {"c2": 0x13} if k >= 2 else {}, lambda k: {"c2": 0x13} if 2 <= k <= 5 else {},

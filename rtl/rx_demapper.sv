@@ -319,12 +319,14 @@ module rx_demapper
       end
 
       // J1 marker
+      // The count restarts at 0 on the marker, so it counts bytes without one. A move is a marker away from the
+      // flywheel's J1, since markers that are only missing leave the count past 783 with J1 still in place.
       if (j1_here) begin
         next.locked = 1'b1;
         next.lom = 1'b0;
-        next.count = 11'd1;
-        move_event = ctx.locked && (ctx.count != SPE_BYTES);
-        if (ctx.count < SPE_BYTES) begin
+        next.count = 11'd0;
+        move_event = ctx.locked && (ctx.row != 4'd0 || ctx.col != 7'd0);
+        if (ctx.count < SPE_BYTES - 11'd1) begin
           next.b3_valid = 1'b0;
         end
       end
@@ -370,7 +372,8 @@ module rx_demapper
               end
             end
             4'd3: begin
-              rei_event = head_byte[7:4] != 4'd0;
+              // REI-P of 9 to 15 is no error (GR-253-CORE, G.707)
+              rei_event = head_byte[7:4] != 4'd0 && head_byte[7:4] <= 4'd8;
               if (head_byte[3] == ctx.rdi) begin
                 next.rdi_run = '0;
               end else if (ctx.rdi_run == ALARM_SPES - 3'd1) begin

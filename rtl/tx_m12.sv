@@ -517,10 +517,11 @@ module tx_m12
 
   // Underflow slips
   // The four DS1s of a DS2 can slip in one visit, and the counters take one event a cycle, so slips wait in a
-  // small count per DS3 and leave one per visit of that DS3.
+  // count per DS3 and leave one per visit of that DS3. After a transmit reset all 28 DS1s of a DS3 slip in its
+  // first seven visits, which leaves 21 waiting, so the count needs five bits.
   logic [2:0] s2_slip_count;
-  logic [NUM_DS3-1:0][3:0] slips_waiting;
-  logic [NUM_DS3-1:0][3:0] slips_total;
+  logic [NUM_DS3-1:0][4:0] slips_waiting;
+  logic [NUM_DS3-1:0][4:0] slips_total;
 
   always_comb begin
     s2_slip_count = '0;
@@ -531,7 +532,7 @@ module tx_m12
 
   always_comb begin
     for (int d = 0; d < NUM_DS3; d++) begin
-      slips_total[d] = slips_waiting[d] + (s2_ds3 == 2'(d) ? 4'(s2_slip_count) : 4'd0);
+      slips_total[d] = slips_waiting[d] + (s2_ds3 == 2'(d) ? 5'(s2_slip_count) : 5'd0);
       ev_slip[d] = s2_ds3 == 2'(d) && slips_total[d] != '0;
     end
   end
@@ -541,7 +542,7 @@ module tx_m12
       slips_waiting <= '0;
     end else begin
       for (int d = 0; d < NUM_DS3; d++) begin
-        slips_waiting[d] <= slips_total[d] - 4'(ev_slip[d]);
+        slips_waiting[d] <= slips_total[d] - 5'(ev_slip[d]);
       end
     end
   end

@@ -121,7 +121,8 @@ corner (the specification, Output pads, explains why the load may exceed the pad
      - west
      - 1
      - clock
-     - 19.44 MHz (51.440 ns), asynchronous to ``clk_core``
+     - 19.44 MHz (51.440 ns), asynchronous to ``clk_core``. ``clk_tb`` may stop. Once it runs again, the bus master
+       holds ``tb_rst_n`` for its minimum length before the buses carry traffic.
    * - ``spi_sclk``
      - in
      - west
@@ -219,7 +220,8 @@ markers of a slot are sampled in cycle n, and the byte and parity of that slot a
 ``sts_add_par`` in cycle n + 2. The latency is exactly two ``clk_tb`` cycles, in every slot and after every reset.
 Slots with ``spe`` = 0 carry 0x00 with ``par`` = 1. Each SPE slot carries the next byte of its STS-1, and the slot of
 a J1 marker carries the J1 byte (TX_J1 of that STS-1) at the start of a new SPE. While STS_ADD_EN of an STS-1 is 0,
-its SPE slots carry 0x00 with ``par`` = 1. While ADD_PAR_ERR is 1, ``sts_add_par`` is inverted in every cycle.
+its SPE slots carry 0x00 with ``par`` = 1. While ADD_PAR_ERR is 1, ``sts_add_par`` is inverted in every cycle outside
+reset, the slots that carry 0x00 included.
 
 .. list-table:: Example, STS-1 #1 J1 marker in cycle 10
    :header-rows: 1
@@ -282,11 +284,13 @@ in reset.
 The add bus must deliver each tributary's bytes at that tributary's own average rate (193,000 bytes per second for a
 DS1 at 1.544 Mb/s), in order, with any interleaving between tributaries and at most one byte per cycle. The 84 DS1s
 need 16.2 million bytes per second against the bus's 19.44 million cycles. Each tributary's transmit elastic store
-holds 32 bytes and is kept near 16, so a tributary can run up to 12 bytes ahead of or behind its average before its
-store slips (specification, elastic stores). A byte that arrives for a tributary while the transmit datapath or the
-telecom bus domain is in reset is dropped without a count. A tributary that receives no bytes sends its store's
-stale 16 bytes over and over and counts a transmit underflow slip every 128 bits (about 12,000 per second), so
-counters 33 to 35 run while any tributary of the DS3 is idle.
+holds 32 bytes and is kept near 16, so a tributary can run up to 11 bytes ahead of or behind the timing to which its
+store has settled before the store slips (specification, Elastic stores). The stuffing follows slower wander: it
+refills a low store by up to about one bit per DS2 M-frame and, at the nominal rate, drains a high one by about one
+bit in 13 M-frames. A byte that arrives for a tributary while the transmit datapath or the telecom bus domain is in
+reset is dropped without a count. A tributary that receives no bytes sends its store's stale 16 bytes over and over
+and counts a transmit underflow slip every 128 bits (about 12,000 per second), so counters 33 to 35 run while any
+tributary of the DS3 is idle.
 
 On the drop side the chip sends a tributary's byte when that tributary's receive store holds at least 16 bytes, so
 every DS1 leaves at its own average rate, about 83 us behind the DS3 that carried it. The chip never sends a
@@ -439,7 +443,7 @@ Global registers
      - ADD_PAR_ERR
      - RW
      - 0
-     - 1 inverts ``sts_add_par`` in every ``clk_tb`` cycle.
+     - 1 inverts ``sts_add_par`` (see `Add bus`_).
    * - 0x0003
      - RESET_STATUS
      - 0
@@ -788,7 +792,7 @@ was taken stay in the counter. A 64-bit value is read as CNT_LOW[k] followed by 
    * - 21 + d
      - STS drop bus parity error, one per SPE byte of STS-1 #(d+1)
    * - 24 + d
-     - REI-P received, one per SPE whose G1 REI count is nonzero
+     - REI-P received, one per SPE whose G1 REI-P field holds 1 to 8
    * - 27 + d
      - J1 move: a J1 marker where the demapper's 783-byte count does not expect J1 (missing markers alone count
        nothing)
@@ -798,7 +802,7 @@ was taken stay in the counter. A 64-bit value is read as CNT_LOW[k] followed by 
      - Transmit store underflow slip, one per DS1 that slips, also when several slip at once. Counts without end
        for an idle tributary.
    * - 36 + d
-     - Receive store slip
+     - Receive store slip, 0 in operation (specification, Elastic stores)
    * - 39 + n
      - DS2 F-bit error
    * - 60 + d

@@ -2,7 +2,7 @@
 # endpoint that round 3's hold repair left short of eco_hold_margin (RSZ-0064). Release 1.3's first layout kept one
 # such endpoint, a scan input behind a late gated tree at -0.201 ns (slow), where repair_timing added nothing. Each
 # gets the shortest cell of eco_hold_cells that meets eco_hold_margin while the pin keeps eco_setup_margin in every
-# scene.
+# scene, else the longest that keeps it, and none where even the shortest would take the setup margin.
 set eco_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_log {}
 
@@ -138,16 +138,36 @@ foreach pin [dict keys $hold_ends] {
     set out [[sta::sta_to_db_pin [get_pins $pin]] getNet]
     set inst [[$out getFirstOutput] getInst]
     set kept ""
+    set setup_miss 0
     foreach cell $eco_hold_cells {
         if {$cell ne [[$inst getMaster] getName]} { replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $cell] 0] }
         lassign [pin_slacks $pin] hold setup
-        if {$setup < min($setup_before, $eco_setup_margin)} break
+        if {$setup < min($setup_before, $eco_setup_margin)} {
+            set setup_miss 1
+            break
+        }
         set kept $cell
         if {$hold >= $eco_hold_margin} break
     }
-    lappend ::touched [$out getName] $net
+
+    # A size that misses setup goes back to the last one that passed, or the cell goes when none did
+    set inst_name [$inst getName]
+    if {$setup_miss && $kept ne ""} {
+        replace_cell [get_cells $inst_name] [lindex [get_lib_cells $kept] 0]
+    } elseif {$setup_miss} {
+        remove_buffers [get_cells $inst_name]
+        set inst_name "removed"
+    }
+    lassign [pin_slacks $pin] hold setup
+    if {$inst_name eq "removed"} {
+        lappend ::touched [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        set placed "none"
+    } else {
+        lappend ::touched [$out getName] $net
+        set placed [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+    }
     lappend hold_log [format "%s: hold %.3f -> %.3f, setup %.3f -> %.3f ns, %s %s" $pin $hold_before $hold \
-        $setup_before $setup $kept [$inst getName]]
+        $setup_before $setup $placed $inst_name]
 }
 set file [open $report_dir/eco_hold.txt w]
 foreach line $hold_log { puts $file $line }

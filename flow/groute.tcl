@@ -37,10 +37,35 @@ foreach macro [$block getInsts] {
         }
     }
 }
+puts "macro antenna diodes $diodes"
+
+# The IO abstract has no antenna data either, and the c2p input of an output pad drives thin-oxide gates in its
+# level shifter. Put a diode on the core edge nearest each pad input.
+set core [$block getCoreArea]
+set inset [expr {2 * $dbu}]
+set pad_diodes 0
+foreach pad [$block getInsts] {
+    if {![[$pad getMaster] isPad]} continue
+    foreach pin [$pad getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$pin isInputSignal]} continue
+        if {[llength [$net getBTerms]]} continue
+        set pin_box [$pin getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - 2 * $dbu)}]
+        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - 4 * $dbu)}]
+        set inst [odb::dbInst_create $block $diode antenna_pad_[incr pad_diodes]]
+        [$inst findITerm A] connect $net
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "pad antenna diodes $pad_diodes"
+if {$pad_diodes != 27} { error "expected a diode at each of the 27 output pad inputs, placed $pad_diodes" }
 detailed_placement
 global_connect
 check_placement -verbose
-puts "macro antenna diodes $diodes"
 
 # Routing layers and the capacity held back on each
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]

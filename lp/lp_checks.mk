@@ -1,17 +1,18 @@
-# Release 1.3's own checks on its final layout, with release 1.0's final layout for the pad list
+# Release 1.3's own checks on its final layout, with release 1.0's final layout for the pad list and the power and
+# clock tree comparison
 
 LP_CHECK_FINAL ?= $(LP_FINAL)
 LP_CHECK_ODB ?= $(LP_CHECK_FINAL)/lodicule_m13.odb
 LP_CHECK_NETLIST ?= $(LP_CHECK_FINAL)/lodicule_m13.v
 LP_CHECK_SCAN_REPORT ?= $(dir $(LP_CHECK_FINAL))reports/scan_chains.txt
 LP_CHECK_FLOORPLAN ?= $(dir $(LP_CHECK_FINAL))floorplan.odb
-LP_CHECK_START ?= build/flow/final/lodicule_m13.odb
+LP_CHECK_START ?= $(RELEASE_1_0_FLOW)/final/lodicule_m13.odb
 LP_CHECK_OUT ?= build/own_lp
 
-LP_OWN_CHECKS := own-lp-decap own-lp-spares own-lp-routing-layers own-lp-clocks own-lp-utilization own-lp-fourstate \
-	own-lp-scan own-lp-mbist own-lp-pad-list own-lp-power
+LP_OWN_CHECKS := own-lp-decap own-lp-spares own-lp-routing-layers own-lp-clocks own-lp-utilization own-lp-floorplan \
+	own-lp-merges own-lp-fourstate own-lp-scan own-lp-mbist own-lp-pad-list own-lp-power
 
-.PHONY: own-checks-lp $(LP_OWN_CHECKS)
+.PHONY: own-checks-lp $(LP_OWN_CHECKS) lp-check-floorplan lp-check-floorplan-cases
 
 own-checks-lp:
 	@failed=""; \
@@ -33,6 +34,26 @@ own-lp-routing-layers:
 own-lp-utilization:
 	$(MAKE) --no-print-directory check-utilization CHECK_ODB=$(LP_CHECK_ODB) CHECK_FLOORPLAN=$(LP_CHECK_FLOORPLAN) \
 		CHECK_OUT=$(LP_CHECK_OUT)
+
+# Floorplan and scan targets with every item judged, on the final layout here and on the placed database in CI.
+# Neither target builds its database, so a missing one fails.
+LP_PLACE_ODB ?= $(LP_OUT)/place.odb
+LP_FLOORPLAN_ODB ?= $(LP_OUT)/floorplan.odb
+
+own-lp-floorplan:
+	$(CHECK_PYTHON) scripts/check_floorplan.py --stage final --odb $(LP_CHECK_ODB) --floorplan $(LP_CHECK_FLOORPLAN) \
+		--report $(LP_CHECK_OUT)/floorplan/result.txt
+
+lp-check-floorplan:
+	$(CHECK_PYTHON) scripts/check_floorplan.py --stage placed --odb $(LP_PLACE_ODB) --floorplan $(LP_FLOORPLAN_ODB) \
+		--report $(LP_CHECK_OUT)/floorplan_placed/result.txt
+
+# The check on changed copies of the placed database, each of which must pass or fail on its own items
+LP_FLOORPLAN_CASES_JOBS ?= 4
+
+lp-check-floorplan-cases:
+	$(CHECK_PYTHON) tests/cases/floorplan/run_cases.py --odb $(LP_PLACE_ODB) --floorplan $(LP_FLOORPLAN_ODB) \
+		--out $(LP_CHECK_OUT)/floorplan_cases --jobs $(LP_FLOORPLAN_CASES_JOBS)
 
 # clocks.tcl falls back to placement estimates without a SPEF for a corner, which is no figure of the layout
 own-lp-clocks:
@@ -67,7 +88,7 @@ own-lp-pad-list:
 # Power by class and unit, and the clock trees of releases 1.0 and 1.3 side by side, from each layout and its
 # sign-off power run
 LP_SIGNOFF_OUT ?= build/signoff/lodicule_m13-lp
-START_SIGNOFF_OUT ?= build/signoff/lodicule_m13
+START_SIGNOFF_OUT ?= $(START_POWER_OUT)
 LP_START_FINAL ?= $(dir $(LP_CHECK_START))
 
 own-lp-power:

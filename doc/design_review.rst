@@ -116,7 +116,7 @@ testbench build does not enable them.
      - medium
      - The staging has its own region in the west half of the middle column. Pin channels hold only capture, write
        and hold cells.
-     - ``make check-floorplan`` in CI and the placed density map. The staging region is not in the flow yet.
+     - ``make lp-check-floorplan`` in CI and the placed density map. The staging region is not in the flow yet.
    * - A1
      - The clock offset between the STS add markers and ``sts_add_data`` was not defined, so the RTL and the bus
        model could agree on a wrong pairing and rotate the STS-1s.
@@ -163,7 +163,7 @@ testbench build does not enable them.
      - VISIT_BITS = 2, the accepted value nearest the planned 31,000: whole-chip synthesis gave 93,712 cells at 8,
        about 58,500 at 4 and 50,012 at 2. The core followed the netlist until RTL freeze and was fixed from the
        frozen netlist (51,796 cells) at 1,935.36 um, in a 2,661.12 um die.
-     - Runs r01 and r04. ``make synth`` cell count against the 62,000 limit. ``make check-floorplan``
+     - Runs r01 and r04. ``make synth`` cell count against the 62,000 limit. ``make lp-check-floorplan``
        (utilization within 1 point).
    * - B5
      - The 64-bit counter sum mapped as ripple carry missed placement timing by 8.1 ns.
@@ -188,9 +188,9 @@ testbench build does not enable them.
        ``+test=vectors +cases=ds3_lof``: DS3 1 loses frame after every DS2 has framed, and the DS2 status and F-bit
        counters of DS3 0 and 2 are read at the end.
 
-Rows C1 to C10 come from the layouts of r15 to r26 and from the reference model, after RTL freeze, and row C11
-from the payload label rule of ITU-T G.806 after release 1.1. Each RTL change among them has the failing case in
-its row as its reason.
+Rows C1 to C10 come from the layouts of r15 to r26 and from the reference model, after RTL freeze, row C11 from
+the payload label rule of ITU-T G.806 after release 1.1, and rows C12 to C14 from faults found in release 1.3's
+function, which only release 1.3 takes. Each RTL change among them has the failing case in its row as its reason.
 
 .. list-table::
    :header-rows: 1
@@ -297,9 +297,35 @@ its row as its reason.
      - high
      - Release 1.2: ``plm_seen`` is false for 0x04 and 0x01, and ID reads 0x4D130102, as a patch in ``eco/plm/``
        and a metal-only ECO on release 1.0's layout from two spare mux2 cells (``eco/plm_eco.tcl``).
-     - Vector case ``c2_equipped`` in the bench of lodicule_m13-plm (CI), which fails on release 1.0's RTL on its
+     - Vector case ``c2_equipped`` in the bench of release 1.2's copy (lodicule_m13-lp in CI), which fails on release 1.0's RTL on its
        PLM reads alone (``make check-plm-mustfail``, CI). r28: equivalence of the ECO's netlist with the patched
        RTL and gate simulation of the case in the sign-off run.
+   * - C12
+     - After a transmit reset with no add bytes all 28 DS1s of a DS3 slip in its first seven visits, four per visit,
+       while one slip event leaves per visit. ``tx_m12`` queued the waiting slips in 4 bits per DS3, so 21 waiting
+       slips wrapped and counters 33 to 35 read 12 instead of 28.
+     - medium
+     - The queue holds 5 bits per DS3.
+     - ``tests/unit/fixes`` (``make unit-fixes``, CI): ``tb_tx_slips`` counts 28 slip events per DS3 after reset and
+       one event per slip over three more rounds. It read 12 on the earlier RTL.
+   * - C13
+     - ``rx_demapper`` decided a J1 move by comparing its byte count since the last marker with 783, and that count
+       runs on while markers are missing. A marker that returned where the flywheel expects J1 counted a move, and
+       since the count started at 1 on the marked byte, one missing marker raised LOM for one byte.
+     - medium
+     - The count restarts at 0 on the marker, so LOM sets on the 1,566th byte without a marker, and a move is a
+       marker away from the flywheel's J1 (row 0, column 0). The reference model and the ``j1`` vector case are
+       mended the same way, and the case now also leaves one marker out on STS-1 #2.
+     - ``tb_demapper_poh +case=markers`` in ``tests/unit/fixes`` (one, two and three markers missing, LOM judged on
+       every byte, and one real move), the ``j1`` case in the bench, and the model's tests. The earlier RTL counted
+       4 moves for 1.
+   * - C14
+     - ``rx_demapper`` counted an REI-P event for any nonzero G1 REI-P field. GR-253-CORE and G.707 read 9 to 15 as
+       no error.
+     - low
+     - Only 1 to 8 count, in the RTL, the model and the specification's REI-P row.
+     - ``tb_demapper_poh +case=rei`` (8 events from 17 SPEs with 0 to 15, 15 on the earlier RTL) and the model's
+       tests.
 
 Rows E1 to E5 come from the review of the release 1.2 plan, before the ECO was written.
 
@@ -327,7 +353,7 @@ Rows E1 to E5 come from the review of the release 1.2 plan, before the ECO was w
        reads as missing there.
      - medium
      - The bench takes the vector folder from ``CASES_DIR``, which the copy's design file sets.
-     - ``make plm-bench`` in CI (the sign-off bench of lodicule_m13-plm).
+     - The sign-off bench of lodicule_m13-lp in CI (``make ci-function``), on the same copy of the RTL.
    * - E3
      - Release 1.0's spare check fails any used spare, and counting used spares as free would let any ECO pass.
      - high
@@ -353,7 +379,8 @@ about 1,250), and the sign-off command's utilisation_pct counts the keep-out, so
 project's figure. The frozen netlist has 11,351 flops in chains of 1,418 and 1,419.
 
 Rows F1 to F3 come from the review of the release 1.3 plan, rows F4 to F11 from release 1.3's own runs (r30 and
-r31), and rows F12 and F13 from its record and release runs (r33 and r34).
+r31), rows F12 and F13 from its record and release runs (r33 and r34), and rows F14 to F17 from a later reading of
+the flow and of the checks that release 1.3 relies on.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +494,37 @@ r31), and rows F12 and F13 from its record and release runs (r33 and r34).
      - None in release 1.3: the slews are reported, not held (row F1), and the figure is listed among its open
        points.
      - ``make own-checks-lp`` (``runs/r34_reports/own_clocks.txt``).
+   * - F14
+     - The flow put antenna diodes only at the pins of CLASS BLOCK masters. The kit's IO abstract carries no antenna
+       data either, so neither the antenna repair nor the sign-off's antenna check saw a gate on the 27 nets into the
+       ``c2p`` pins of sg13g2_IOPadOut16mA, which drive thin-oxide gates in the pads' level shifters.
+     - medium
+     - ``flow/groute.tcl`` puts a diode on the core edge nearest each pad input, as at the macro pins, and stops if
+       it does not place 27.
+     - ``build/lp/logs/groute.log`` (``pad antenna diodes 27``) and the final netlist.
+   * - F15
+     - ECO round 4 changed a delay cell to the next size before measuring it, and on a setup miss it left that size
+       in place, or the first size when even that missed, while ``eco_hold.txt`` named the last size that passed.
+     - medium
+     - On a miss the round puts back the last size that kept the setup margin, or removes the cell when none did,
+       and logs the cell in place.
+     - ``build/lp/reports/eco_hold.txt`` of the release 1.3 layout.
+   * - F16
+     - The ``[[retimed]]`` entry named the whole buses ``s2_take``, ``s2_lane_slot``, ``s1_addr`` and ``s2_addr`` of
+       ``rx_m12``, so the sign-off's rtl check proved none of their bits and left their cones to random runs, the
+       write address of ``u_rx_hunt2`` among them. Its reason cited a proof that was not in the repository.
+     - medium
+     - The entries name the four bits that synthesis merges (``s2_take[1]``, ``s2_lane_slot[3]``, ``s1_addr[0]``,
+       ``s2_addr[0]``), each with its partner and reason in ``scripts/checks/merges.toml``, and
+       ``scripts/checks/merge_proof.tcl`` proves the pairs equal from reset.
+     - ``make own-lp-merges`` in CI and in ``make own-checks-lp``: the proof, the netlist against the list, and a wrong
+       pair that must be refuted.
+   * - F17
+     - CI held only release 1.0's placed database to the floorplan and scan targets, and release 1.3's own checks
+       judged only the utilization line of the same script. Its chain trace also stopped at hold cells and at the
+       scan enable's buffers, so on a repaired database it could not judge chains at all.
+     - medium
+     - ``scripts/check_floorplan.py`` takes the database and stage, traces chains through buffers and delay cells,
+       and fails on any item it cannot judge.
+     - ``make lp-check-floorplan`` and ``make lp-check-floorplan-cases`` (12 changed databases) in CI, and
+       ``make own-lp-floorplan`` on the final layout.

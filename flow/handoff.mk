@@ -1,13 +1,13 @@
 # Hand-off of lodicule_m13 from the final layout of a run, its sign-off output and the project's own checks.
 # Every step reruns, into an emptied folder, and the manifest is written last.
-# HANDOFF_RELEASE=1.0 (the default) collects release 1.0 into build/handoff; HANDOFF_RELEASE=1.1 collects release
-# 1.1 into build/handoff_1_1, with the views of build/capture/views, the capture mode's SDC and timing among them,
-# and the sign-off output of lodicule_m13-capture. HANDOFF_RELEASE=1.2 collects the PLM ECO's layout and views from
-# build/plm into build/handoff_1_2, with the ECO's change list, the mask list and the slack comparison.
-# HANDOFF_RELEASE=1.3 collects release 1.3's layout, views and scan chains from build/lp into build/handoff_1_3.
+# HANDOFF_RELEASE=1.3 (the default) collects release 1.3's layout, views and scan chains from build/lp into
+# build/handoff_1_3. The other values collect releases 1.0 to 1.2 from a build of the commit that made them:
+# HANDOFF_RELEASE=1.0 into build/handoff, 1.1 into build/handoff_1_1 (the views of build/capture/views, with the
+# capture mode's SDC and timing, and the sign-off output of lodicule_m13-capture), and 1.2 into build/handoff_1_2
+# (the PLM ECO's layout and views from build/plm, with its change list, the mask list and the slack comparison).
 
 FLOW_OUT ?= build/flow
-HANDOFF_RELEASE ?= 1.0
+HANDOFF_RELEASE ?= 1.3
 # Release 1.1's layout is release 1.0's (the capture ECO changed nothing), with the capture SDC among its views.
 HANDOFF_CHECKS_FROM := build/own
 HANDOFF_FINAL := $(FLOW_OUT)/final/lodicule_m13
@@ -44,6 +44,7 @@ HANDOFF_CHECKS_FROM := build/own_lp
 HANDOFF_FINAL := build/lp/final/lodicule_m13
 HANDOFF_SCAN_REPORT := build/lp/reports/scan_chains.txt
 HANDOFF_MBIST_ID := 4D130102
+HANDOFF_OWN := clocks decap fourstate routing_layers spares utilization floorplan
 else
 $(error HANDOFF_RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif

@@ -280,7 +280,9 @@ a board sees the same pins, port budgets and supplies and a lower supply current
 run r34) draws 85.6 mW on the workload against release 1.0's 117.3 mW; without the pads' 8.9 mW, the core supply
 carries about 64 mA at 1.2 V in place of 90 mA. The port registers' clock arrivals spread by at most 0.63 ns
 (release 1.0: 0.98 ns; the specification allows 1.2 ns), so the output timing at the pins stays within release
-1.0's budgets, which the sign-off holds in func, shift and capture.
+1.0's budgets, which the sign-off holds in func, shift and capture. The RTL mends of ``doc/design_review.rst`` rows C12 to C14 and the
+antenna diodes at the output pad inputs go into a new layout of release 1.3 (run r35), which is not signed off yet,
+so the figures here are those of r34's layout.
 
 Test
 ----
@@ -573,9 +575,11 @@ remains open lies outside the sign-off checks:
 * The pad-ring supplies were not analysed for IR drop or current, the current of the pad cells is left out of the
   core analysis, and simultaneous switching of the outputs has not been looked at. The power figure leaves out
   glitch power, because its activity comes from a simulation without cell delays.
-* The antenna check could not see the inputs of ``sg13g2_IOPadOut16mA`` or the bond pads, whose LEF gives no gate
-  area. DRC and LVS treat the kit's macros and pad cells as black boxes, and DRC left out 888 markers where a bond pad
-  meets its I/O cell.
+* The antenna check cannot see the inputs of ``sg13g2_IOPadOut16mA`` or the bond pads, whose LEF gives no gate
+  area. The flow now puts an antenna diode on the core edge beside each of the 27 ``c2p`` inputs, as at the macro
+  inputs, so that those nets are protected, though still not measured. The layouts of releases 1.0 to 1.2 and r34's
+  layout of release 1.3 have no such diodes. DRC and LVS treat the kit's macros and pad cells as black boxes, and
+  DRC left out 888 markers where a bond pad meets its I/O cell.
 * The release run's DRC ran the kit's main rules alone (591 rules), since the sign-off command leaves out the kit's
   extra rules in a release of over 10,000 cells. The main and extra rules together (863 rules) ran in r24 on a GDS
   whose records equal r25's except the 614 date stamps of the library and its cells, and found no violation.

@@ -490,3 +490,13 @@ something are beside this file.
      - 0
      - 2.171
      - r34
+   * - release 1.3 third layout: RTL mends C12 to C14, pad input diodes, ECO round 4 setup guard
+     - release 1.2's function with the mends
+     - ECO round 4, not finished; no sign-off
+     - -0.091
+     - -0.109
+     - +0.032
+     - 0
+     - 0
+     -
+     - r35

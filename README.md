@@ -3,64 +3,57 @@
 Lodicule-M13 is a triple DS3 M13 multiplexer-demultiplexer with STS-1 mappers for SONET add-drop and DS3 access
 shelves. It carries 84 DS1s over three C-bit parity DS3s, each mapped into one STS-1 of a byte-wide STS-3 telecom
 bus, in both directions. The chip is one flat level, `lodicule_m13`, on IHP SG13G2: a 79-pad ring around a square
-core with ten SRAM macros and about 51,800 standard cells, clocked at 134.208 MHz. Six time-sliced engines move two
+core with ten SRAM macros and about 45,000 standard cells, clocked at 134.208 MHz. Six time-sliced engines move two
 bits of one channel per cycle in a fixed rotation.
 
-![Routed chip](runs/layout.png)
+![Routed chip](runs/r34_layout.png)
 
-The routed chip of the release run r25, which r27 rebuilt with the same database: the pad ring with its bond pads, the two stacks of four macros at the south
-corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
+The routed chip of release 1.3 from run r34: the pad ring with its bond pads, the two stacks of four macros at the
+south corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
-**Status: release 1.3, the low-power layout of release 1.2's function, signed off by the release run r34 at
-85.6 mW on the workload (goal 100 mW; release 1.0: 117.3 mW), section Release 1.3. Releases 1.0, 1.1 and 1.2 are
-signed off by the release run r29, as by r25 and r27 before it.** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report,
-a review or a failing test, and `doc/design_review.rst` gives it for each (rows C1 to C11 for the latest). Release
-1.1 adds the scan capture mode (row C10) and changes no cell of the layout (run r26). Release 1.2 takes C2 of 0x01
-as a match for PLM and reads ID 0x4D130102 (row C11), as a metal-only ECO on release 1.0's layout from two spare
-cells (run r28). Run r29 (`runs/r29_release_1_2.rst`) is `make signoff` with `--release` from a clean checkout of
-commit e1db6b3 with an empty build folder: it rebuilt release 1.0 with r25's sha256, ran both ECO stages, and the
-three configurations, lodicule_m13, lodicule_m13-capture and lodicule_m13-plm, ended SIGNOFF PASS with nothing open.
-Setup meets by 0.008 ns at the slow corner and hold by 0.033 ns in every mode of every release. Every own check and
-the three hand-offs pass.
-
-Since r18 the RTL captures the transmit store words straight from the macro pins (commit 553e332), and the flow has
-one site of placement padding beside every cell, which removed the detours in the receive column that had cost r18
-and r20 1 to 1.5 ns at the end of global route. The ECO now survives the congested guides of its antenna loop,
-which had stopped r20 and r21, and closes the last setup misses by clock skew: a skew cell may take hold that round
-3 repairs, since sizing on the extraction moved r21's slack by up to 0.13 ns once its nets were routed again. The
-routed database before the ECO reads -0.550 ns, short of the aim of -0.15 ns, so the ECO still carries setup.
+**Status: release 1.3 is the delivered release, and this tree builds it alone. Its signed-off layout is still
+that of run r34, which predates the RTL mends of rows C12 to C14 and the flow repairs of rows F14 and F15. Run r35
+is laying out the mended release 1.3 again and had reached the last ECO round when this was written, with setup
+0.091 ns short at the slow corner after round 3. The sign-off command's bench, coverage and mutants pass on the
+mended RTL, but no sign-off check has run on the new layout, so the mended release 1.3 is not signed off.
+Releases 1.0, 1.1 and 1.2 keep the layouts of runs r25 to r29, which `make signoff` built and signed off at commit
+77d0ef8 (section Releases 1.0 to 1.2).** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a
+report, a review or a failing test, and `doc/design_review.rst` gives it for each. Rows C12 to C14 are the latest:
+transmit slips of several DS1s at once are all counted, missing J1 markers count no J1 move and raise LOM only
+after 1,566 bytes without one, and REI-P values of 9 to 15 count nothing. Only release 1.3 takes them.
 
 ## Targets and results
 
+The function rows are those of release 1.3's mended RTL, from the CI run of commit 189ea81. The layout rows are
+those of r34's signed-off layout of release 1.3, from before the mends, since r35's layout has not been signed off.
+
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r25 |
-| Bench on the RTL | every run passes | 6 of 6 runs of the sign-off set, ds3_hunt among them (42.5 s together in r25, 45.1 s in r24 beside a CI run); ds3_ones and the other cases outside the set pass | r25, main |
-| Gate-level simulation | synthesized and final netlists, random starts | 12 of 12 | r25 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0%; the survivors are listed in `tb/README.rst` | r25 |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r25 |
-| Standard cells | about 31,000 planned | 51,812 at synthesis (47,114 without buffers and ties) at VISIT_BITS = 2 | r01, r25 |
-| Utilization | 52% fixes the core | 52.69% at the floorplan, core 1,935.36 um, die 2,661.12 um (die area 7,081,560 um2, the goal's limit); 61.93% final | r07, r25 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.008 ns (r18: -0.307 ns) | r25 |
-| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r25, r27 |
-| Scan capture (release 1.1), setup and hold at every corner | WNS >= 0, no endpoint between registers excepted | setup +9.782 ns, hold +0.033 ns; 0 failing endpoints, the worst path between two clock trees +0.041 ns | r26, r27 |
-| Release 1.2 ECO, metal only | no cell added, removed, moved or resized; only the touched nets rerouted; setup and hold >= 0 everywhere | 0 cells; 9 nets rerouted, the change list's; setup +0.008 ns and hold +0.033 ns unchanged, the changed cone +1.709 ns | r28, r29 |
-| Release 1.2 spares and masks | free spares at least 1.5%, each kind within 200 um; no layer below Metal1 changed | 2.66%, 195.2 um for each kind; Metal1 to Metal5 and Via1 to Via4 changed | r28, r29 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r25 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass | r25 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over (r18: 3 pins over 300 fF) | r25 |
-| Clock pin slew at the typical corner | at most 150 ps | 124.6 ps (r18: 272.04 ps) | r25 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 1.06% (12.7 mV, 117.3 mW) | r25 |
-| Decap between the core rails | at least 300 pF, spread | 331.6 pF (10,555 cells) | r25 |
-| Spare cells | at least 1.5%, every point within 200 um | 2.66%, 195.2 um, a tie cell each | r25 |
-| Scan | eight chains, shift at 25 MHz | 1,423 and 1,418 flops, 256 bits shifted through each on the netlist | r25 |
-| MBIST on the netlist | every port | clean run passes, both faulted ports found | r25 |
-| Signal routing layers | Metal1 to Metal5 | the sign-off routing check passes; 0 nets off Metal1 to Metal5 in 1,232,318 shapes (`make check-routing-layers`) | r25 |
-| Antenna | clean | 0 nets | r25 |
-| DRC | clean, fill legal | 0 violations | r25 |
-| LVS | clean | 25 of 25 items pass | r25 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | CI at 189ea81 |
+| Bench on the RTL | every run passes | 12 of 12 items of the sign-off's bench on release 1.3's mended copy, c2_equipped and ds3_hunt among the runs | CI at 189ea81 |
+| Unit benches of the latest mends | fail on the earlier RTL, pass now | 3 of 3: slips 28 per DS3 after reset (12 before), no J1 move for missing markers with LOM on the 1,566th byte (4 moves before), REI-P 8 of 17 SPEs (15 before) | CI at 189ea81 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% on the mended copy; the survivors are listed in `tb/README.rst` | CI at 189ea81 |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches on the mended copy | CI at 189ea81 |
+| Gate-level simulation | synthesized and final netlists, random starts | passes | r34 |
+| Standard cells | about 31,000 planned | 44,951 at synthesis of the mended copy (41,205 without buffers and ties) at VISIT_BITS = 2; 45,006 in r34 | r35, r34 |
+| Utilization | 52% fixes the core | 51.34% at the floorplan on release 1.0's core of 1,935.36 um and die of 2,661.12 um (die area 7,081,560 um2, the goal's limit); 57.97% final | r35, r34 |
+| Power on the workload, typical corner, func mode | at most 100 mW (release 1.3's goal) | 85.6 mW (release 1.0: 117.3 mW) | r34 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.118 ns in func, +10.675 ns in shift and capture | r34 |
+| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r34 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r34 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass, with the whole buses of `[[retimed]]` that row F16 replaces | r34 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | r34 |
+| Clock pin slew at the typical corner; port skew | at most 150 ps; 1.2 ns | 117.8 ps; 0.626 ns | r34 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 0.77% (9.2 mV) | r34 |
+| Decap, spare cells | at least 300 pF, spread; at least 1.5%, every point within 200 um | pass (own checks) | r34 |
+| Floorplan and scan targets | keep-out empty, pads on their sides, macros' orientation and stacks, chains balanced | every item passes on r35's placed database, chains of 1,421 to 1,423 flops (`make lp-check-floorplan`) | r35 |
+| Scan shift and MBIST on the netlist | every chain and every port | pass (own checks) | r34 |
+| Signal routing layers | Metal1 to Metal5 | the sign-off's routing check and `make check-routing-layers` pass | r34 |
+| Antenna | clean | 0 nets by the sign-off's check, which sees no gate on the macro and output pad inputs (r34 has diodes at the macro inputs only; r35's flow adds the 27 pad inputs) | r34 |
+| DRC | clean, fill legal | 0 violations (kit's main rules; the extra rules ran in r33 on the same layout) | r34 |
+| LVS | clean | 25 of 25 items | r34 |
 
-The flow came to these figures in steps. r09 fitted the flow's wire estimates to the extraction,
+The shared flow came to release 1.0's figures in steps, and release 1.3 starts from it. r09 fitted the flow's wire estimates to the extraction,
 balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
 (`runs/r09_release_run.rst`). r12 added, at global route, delay ahead of the macros' clocks where their write ports
 missed setup, larger clock buffers where clock pins were slow and buffers after overloaded gates, and in the ECO a
@@ -89,91 +82,174 @@ The test command, which `.ci/run` calls on every landing:
     bash .ci/run
 
 It runs the model's self-test and checks that the committed vectors equal a fresh generation, builds the documents,
-runs `signoff run signoff/lodicule_m13.toml --only lock,design,bench,coverage,mutants`, takes the flow through global
-placement with its constraint and macro checks in the func, shift and capture modes (`make ci-place`), runs
-`signoff run --early` on the placed database and holds it to the floorplan and scan targets (`make check-floorplan`). Last, it runs the routing-layer check on
-copies of the placed database (`make check-routing-layers-cases`), where the copy with a TopVia1 and a TopMetal1 wire
-must fail, and the pad list check on the committed list and on nine changed copies of the list or the pinout
-(`make check-pad-list-cases`), each of which must fail, and the capture gate on its own report sets
-(`make check-capture-gate-cases`), where the good set must pass and six bad ones fail. For release 1.2 it runs
-`signoff run signoff/lodicule_m13_plm.toml --only lock,design,bench` on the patched copy (`make plm-bench`), the
-new vector case on release 1.0's RTL, which must fail on its PLM reads alone (`make check-plm-mustfail`), and the
-patched model's tests with its vectors against the patched ones (`make check-plm-cases`). For release 1.3 it runs
-`signoff run signoff/lodicule_m13_lp.toml --only lock,design,bench` (`make lp-bench`) and takes release 1.3's flow
-through placement with the same checks and `--early` (`make lp-ci-place lp-early`), beside release 1.0's.
+and runs the unit benches of the latest RTL mends (`make unit-fixes`). It runs
+`signoff run signoff/lodicule_m13_lp.toml --only lock,design,bench,coverage,mutants` on release 1.3's copy of the
+RTL (`make ci-function`). It takes release 1.3's flow through global placement with its constraint and macro checks
+in the func, shift and capture modes (`make lp-ci-place`), runs `signoff run --early` on the placed database
+(`make lp-early`), and holds that database to the floorplan and scan targets (`make lp-check-floorplan`) with every
+item judged: the keep-out, utilization, the square die and core, the pads' sides and order, macro orientation and
+stacks, chain balance and the scan enable, and the routing layers. The same check runs on 12 changed copies of the
+database, each of which must pass or fail on its own items (`make lp-check-floorplan-cases`). It proves the four
+register merges of `rx_m12` and holds the synthesized netlist to them (`make own-lp-merges`). Last, it runs the
+routing-layer check on copies of the placed database (`make check-routing-layers-cases`), where the copy with a
+TopVia1 and a TopMetal1 wire must fail, the pad list check on the committed list and on nine changed copies of the
+list or the pinout (`make check-pad-list-cases`), each of which must fail, the new vector case of release 1.2 on the
+RTL without release 1.2's patches, which must fail on its PLM reads alone (`make check-plm-mustfail`), and the
+patched model's tests with its vectors against the patched ones (`make check-plm-cases`).
 
-`make signoff` rebuilds every stage from a clean checkout to the GDS and views, with release 1.3's flow beside
-release 1.0's, runs the capture stage of release 1.1 (`make capture-eco`) and the PLM ECO of release 1.2
-(`make plm-eco plm-gds plm-views plm-timing plm-synth`), then the sign-off command on three configurations side by
-side, lodicule_m13 (release 1.0), lodicule_m13-capture (release 1.1) and lodicule_m13-plm (release 1.2), then on
-lodicule_m13-lp (release 1.3) alone, since four runs side by side need more memory than the machine has, and
-last the project's own checks on release 1.0's layout, which release 1.1 shares (`make own-checks`), on release
-1.2's (`make own-checks-plm`) and on release 1.3's (`make own-checks-lp`). It fails if any sign-off run or any own
-check fails. SIGNOFF_JOBS sets the jobs of each of the three runs (default THREADS), LP_SIGNOFF_JOBS those of
-lodicule_m13-lp (default 10). `RELEASES` limits a run to some releases: `RELEASES=1.3` builds release 1.0's and
-release 1.3's flows (release 1.3's `[frozen]` table starts from release 1.0's final database), runs the sign-off
-command's power check alone on release 1.0 (for the own power and clock tree comparison), and signs off release 1.3
-with its own checks; r34 ran it. Times on 8 threads are given in the release sections below. A run without
-`--release` also runs the kit's extra DRC rules, which adds most of an hour to each configuration. They run outside
-CI. `SIGNOFF_ARGS=--release` holds every run to the release bars and compares its figures with `runs/signoff.csv`;
-`SIGNOFF_ARGS=--record` writes that file instead, the runs then one after the other.
+`make signoff` builds release 1.3 from a clean checkout to the GDS and views, with release 1.0's flow beside it in a
+tree of its own taken from commit 77d0ef8 (build/release_1_0), since release 1.3's `[frozen]` table starts from
+release 1.0's final database and its own power and clock tree comparison reads release 1.0's layout and power. It
+then runs the sign-off command's power check alone on release 1.0, the sign-off command on lodicule_m13-lp with
+`LP_SIGNOFF_JOBS` jobs (default 10) and last release 1.3's own checks (`make own-checks-lp`). It fails if the
+sign-off run, the power run or any own check fails. `SIGNOFF_ARGS=--release` holds the run to the release bars and
+compares its figures with `runs/signoff.csv`, and `SIGNOFF_ARGS=--record` writes that file instead. A run without
+`--release` also runs the kit's extra DRC rules, which adds most of an hour. Times on 8 threads are given in the
+Release 1.3 section.
 
 | make target | what it does |
 |---|---|
-| `synth`, `floorplan`, `pdn`, `place` | front of the flow, one Tcl script and one checkpoint per stage in build/flow |
-| `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | back of the flow to the routed checkpoint in build/flow/routed |
-| `eco` | ECO on the routed layout, round 1: setup sizing, buffers beside overloaded gates, hold, slew sizing, antennas, a buffer where diodes put a net over fanout 8, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; writes build/flow/final |
-| `gds` | the final GDS with density fill and the seal ring |
-| `views` | hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own; `scripts/checks/views.py` then checks them against `constraints/` and the corners |
-| `own-checks` | scan shift through every chain, four-state run, MBIST on the netlist, utilization, decap, spares, clocks, routing layers of the signal wiring |
-| `check-routing-layers-cases` | the routing-layer check on copies of the placed database: unchanged, with legal wiring, with wiring above Metal5 and cut short, the last two of which must fail (in CI) |
-| `pad-list` | `doc/pad_list.rst` from the final database: the 79 pads in ring order with cell, signal, direction, function in each mode and bond pad centre, held to the pinout of `doc/interface.rst`, `doc/specification.rst` and the pad plan in `flow/settings.tcl` |
-| `check-pad-list-cases` | the pad list check on the committed list and on changed copies, which must fail (in CI) |
-| `capture-eco` | the capture stage of release 1.1 (`eco/capture.mk`): capture timing of the final layout at each corner by clock tree, the gate that stops on any miss, and the views with the capture SDC in build/capture/views |
-| `capture-signoff` | the sign-off command on release 1.1 alone |
-| `check-capture-gate-cases` | the capture gate on a good report set and six bad ones, which must fail (in CI) |
-| `plm-src` | the patched copy of release 1.2 in build/plm/src: rtl/, tb/, model/ and tests/cases/ with the patches of `eco/plm/`, and a design file that names the copy |
-| `plm-synth` | the copy synthesized by the frozen script into build/plm/synth, the netlist that the sign-off's equivalence compares with the ECO's |
-| `plm-eco` | release 1.2's ECO on release 1.0's final layout (`eco/plm.mk`): find, connect the spares, route the touched nets with every other wire held, check, extract and time; writes build/plm/final with the change list |
-| `plm-gds`, `plm-views` | release 1.2's GDS, a picture of the change, and its views with the SDC of the three modes |
-| `plm-timing` | every endpoint's setup and hold slack of release 1.2 against release 1.0, by mode, corner and group (`eco/plm_compare.py`); fails on a negative slack |
-| `plm-signoff`, `plm-bench` | the sign-off command on release 1.2 alone, and its bench on the patched RTL (in CI) |
-| `check-plm-mustfail`, `check-plm-cases` | the new case on release 1.0's RTL, which must fail on its PLM reads alone, and the patched model's tests and vectors (in CI) |
+| `plm-src` | release 1.3's copy of the RTL in build/plm/src: rtl/, tb/, model/ and tests/cases/ with the patches of `eco/plm/` (release 1.2's function, ID 0x4D130102), and a design file that names the copy |
+| `lp-synth`, `lp-place`, `lp-cts`, `lp-route`, `lp-eco`, `lp-gds`, `lp-views` | release 1.3's flow (`lp/lp.mk`) on the copy, in build/lp at 8 threads: the shared stages below with `lp/synth.tcl` and `lp/cts.tcl` and ECO round 4 |
+| `lp-ci-place`, `lp-early`, `lp-check-floorplan`, `lp-check-floorplan-cases` | release 1.3's flow through placement with the constraint and macro checks, `--early`, and the floorplan and scan check on the placed database and on its changed copies (in CI) |
+| `ci-function` | the sign-off command's lock, design, bench, coverage and mutants on the copy (in CI) |
+| `unit-fixes` | the unit benches of the slip queue and the demapper's J1 and REI-P handling (`tests/unit/fixes`, in CI) |
+| `own-lp-merges` | the proof of the four register merges of `rx_m12` on the RTL, the synthesized netlist against `scripts/checks/merges.toml`, and a wrong pair that must be refuted (in CI) |
+| `release-1.0` | release 1.0's layout in build/release_1_0, from a tree of commit 77d0ef8 at 8 threads, for `[frozen]` and the comparison |
+| `signoff` | the above, the sign-off of lodicule_m13-lp and release 1.3's own checks |
+| `own-checks-lp` | release 1.3's own checks on its final layout: scan shift through every chain, the four-state run, MBIST on the netlist, utilization, the floorplan and scan targets, decap, spares, clocks, routing layers of the signal wiring, the register merges, the pad list against release 1.0's, and the power and clock tree reports of releases 1.0 and 1.3 side by side |
+| `handoff` | release 1.3's hand-off in build/handoff_1_3, described below |
+| `lp-enables` | the enable groups of release 1.3's function and their duty on the workload (`lp/enables.py`) |
+| `synth`, `floorplan`, `pdn`, `place`, `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | the shared stages, one Tcl script and one checkpoint per stage; alone they build the current RTL with release 1.0's scripts in build/flow |
+| `eco` | ECO on the routed layout, round 1: setup sizing, buffers beside overloaded gates, hold, slew sizing, antennas, a buffer where diodes put a net over fanout 8, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; round 4 (release 1.3): clock nets over the fanout limit, slow clock pins and delay cells at the hold endpoints left (`flow/eco_hold.tcl`) |
+| `gds`, `views` | the final GDS with density fill and the seal ring, and the hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own, checked against `constraints/` and the corners |
+| `check-routing-layers-cases` | the routing-layer check on copies of a placed database: unchanged, with legal wiring, with wiring above Metal5 and cut short, the last two of which must fail (in CI on release 1.3's) |
+| `pad-list`, `check-pad-list-cases` | `doc/pad_list.rst` from a final database, held to the pinout of `doc/interface.rst`, `doc/specification.rst` and the pad plan in `flow/settings.tcl`; the check on the committed list and on changed copies, which must fail (in CI) |
+| `check-plm-mustfail`, `check-plm-cases` | the vector case of release 1.2 on the RTL without its patches, which must fail on its PLM reads alone, and the patched model's tests and vectors (in CI) |
 | `plm-cases-patch` | regenerates `eco/plm/cases.patch` from the patched model |
-| `own-checks-plm` | release 1.2's own checks: spare use against the change list, the mask list against release 1.0's GDS, connections and rerouted nets against the change list, and the checks of `own-checks` on the ECO's files and the copy's RTL |
-| `check-eco-cases` | the three ECO checks on bad copies of a database and of a GDS, which must fail |
-| `handoff` | the hand-off in build/handoff, or with `HANDOFF_RELEASE=1.1`, `1.2` or `1.3` that of release 1.1, 1.2 or 1.3 in build/handoff_1_1, build/handoff_1_2 or build/handoff_1_3, described below |
-| `lp-synth`, `lp-place`, `lp-cts`, `lp-route`, `lp-eco`, `lp-gds`, `lp-views` | release 1.3's flow (`lp/lp.mk`): release 1.0's stages with `lp/synth.tcl` and `lp/cts.tcl` and ECO round 4, in build/lp at 8 threads |
-| `lp-bench`, `lp-ci-place`, `lp-early` | release 1.3's bench on the copy's RTL, and its flow through placement with the placement checks and `--early` (in CI) |
-| `lp-enables` | the enable groups of release 1.2's function and their duty on the workload (`lp/enables.py`) |
-| `own-checks-lp` | release 1.3's own checks: those of `own-checks` on its layout, the pad list against release 1.0's, and the power and clock tree reports of releases 1.0 and 1.3 side by side |
 | `model`, `model-test` | regenerate tests/cases from the reference model, and the model's self-test |
-| `bench` | the sign-off bench on the RTL |
 
 A stage is redone when the content of its inputs changes, not their dates. `THREADS` pins the thread count
 (default 4).
 
 ## Hand-off
 
-`make handoff` collects the hand-off of release 1.0 from a finished run in build/handoff,
-`make handoff HANDOFF_RELEASE=1.1` that of release 1.1 in build/handoff_1_1, and `make handoff HANDOFF_RELEASE=1.2`
-that of release 1.2 in build/handoff_1_2, from build/plm, build/signoff/lodicule_m13-plm and build/own_plm, with the
-ECO's change list, the mask list and the slack comparison added. `make handoff HANDOFF_RELEASE=1.3` collects
-release 1.3's in build/handoff_1_3 from build/lp, build/signoff/lodicule_m13-lp and build/own_lp (r34 made it). It reads the final layout in
-build/flow, the views in build/flow/views (release 1.1: build/capture/views, with the capture SDC), the sign-off
-output in build/signoff/lodicule_m13 (release 1.1: build/signoff/lodicule_m13-capture) and the own checks in
-build/own, and runs no flow stage (`FLOW_OUT`, `SIGNOFF_OUT`, `HANDOFF_CHECKS_FROM` and `HANDOFF_DIR` point it
-elsewhere). views/ holds the GDS with fill and
-seal ring, the abstract LEF, the netlist that the sign-off judged, Liberty and SPEF for each corner and the SDC of
-each mode (func and shift; release 1.1 adds capture). timing/ holds for each mode and corner the sign-off's items, a summary, the 20 worst setup and hold paths
-and the port budgets, from an OpenSTA session on that netlist with the kit's Liberty. ir/ holds the drop of each
-rail with its map, and power/, drc/ and lvs/ the sign-off's results. pad_list.rst is the pad list of the final
-database. The MBIST and scan shift simulations run again on the hand-off netlist, and their results record its
-sha256. MANIFEST.tsv lists every file with its size and sha256 and is written last. The target stops on a missing
-input, on a database or GDS that the sign-off did not judge, and on a simulation whose netlist differs from the
-manifest's. It takes about four minutes.
+`make handoff` collects release 1.3's hand-off in build/handoff_1_3 from the final layout and views in build/lp, the
+sign-off output in build/signoff/lodicule_m13-lp and the own checks in build/own_lp, and runs no flow stage
+(`SIGNOFF_OUT`, `HANDOFF_CHECKS_FROM` and `HANDOFF_DIR` point it elsewhere). views/ holds the GDS with fill and seal
+ring, the abstract LEF, the netlist that the sign-off judged, Liberty and SPEF for each corner and the SDC of the func,
+shift and capture modes. timing/ holds for each mode and corner the sign-off's items, a summary, the 20 worst setup
+and hold paths and the port budgets, from an OpenSTA session on that netlist with the kit's Liberty. ir/ holds the
+drop of each rail with its map, and power/, drc/ and lvs/ the sign-off's results. checks/ holds the own checks'
+results, the floorplan and scan targets among them, and pad_list.rst is the pad list of the final database. The
+MBIST and scan shift simulations run again on the hand-off netlist, and their results record its sha256.
+MANIFEST.tsv lists every file with its size and sha256 and is written last. The target stops on a missing input, on
+a database or GDS that the sign-off did not judge, and on a simulation whose netlist differs from the manifest's. It
+takes about six minutes. `HANDOFF_RELEASE=1.0`, `1.1` and `1.2` collect the earlier releases from a build of commit
+77d0ef8.
 
-## Release 1.0
+## Release 1.3
+
+Release 1.3 is release 1.2's function (the copy that `make plm-src` writes, ID 0x4D130102) with the RTL mends of
+rows C12 to C14, in a layout of lower power on release 1.0's die, pad ring, pins and pin order, so that it drops into
+release 1.0's package and board. Run r35 (`runs/r35_release_1_3.rst`) began to lay it out at 8 threads from the RTL
+of commit 2ccfc53 and the flow of commit 262814e, and had reached the last ECO round, not its GDS, when this was
+written. No sign-off check has run on its layout. The last signed-off layout of release 1.3 is r34's (`runs/r34_release_1_3.rst`, SIGNOFF PASS with
+`--release`, 85.6 mW), made from commit 74f9972 without the mends and the flow repairs. Its figures against release
+1.0's:
+
+| figure | release 1.0 (r25; sign-off figures of r29) | release 1.3 (r34) |
+|---|---|---|
+| power on the workload, typical corner, func mode | 117.3 mW | 85.6 mW (goal at most 100 mW) |
+| clock, sequential, combinational, macro, pad power | 39.8, 40.8, 10.6, 17.2, 8.9 mW | 20.3, 29.2, 10.1, 17.1, 8.9 mW |
+| clk_core network power (gates, tree, sinks), own report | 39.2 mW | 19.9 mW |
+| clk_core insertion delay at slow, min / mean / max | 2.970 / 3.317 / 4.260 ns | 2.138 / 2.633 / 3.127 ns |
+| cells at synthesis (sign-off count); clock gates in the layout | 51,877; 189 | 45,006; 622 (621 from synthesis, one copy from repair) |
+| hold cells | 1,202 | 1,399 |
+| routed database before the ECO, setup at slow (TNS) | -0.550 ns (-5.942 ns) | -0.027 ns (-0.030 ns) |
+| setup at slow after the ECO, func / shift / capture | +0.008 / +9.782 / +9.782 ns | +0.118 / +10.675 / +10.675 ns |
+| hold at fast, every mode | +0.033 ns | +0.033 ns |
+| ECO clock delay cells | 2 | 0 (6 sink buffers beside slow clock pins) |
+| clock pin slew at typical; port skew | 124.6 ps; 0.981 ns | 117.8 ps; 0.626 ns |
+| utilization (sign-off), IR drop | 61.56%, 1.06% | 57.97%, 0.77% |
+| DRC, LVS, antenna | 0, 25 of 25, 0 | 0, 25 of 25, 0 |
+
+Where release 1.0's 117.3 mW go, and why these measures, is in `runs/r30_power_plan.rst`: 80 mW are clocking, 36.4
+of them in 7,076 registers that no gate feeds, 19.9 in buf_8 leaf drivers and 19.5 in the tree above them, its
+dummy loads and its balancing chains. What release 1.3 changes, in its own scripts and build folder (`lp/`,
+build/lp, 8 threads):
+
+- `lp/synth.tcl` is release 1.0's synthesis with yosys `clockgate` ahead of flop mapping: every group of four or
+  more registers that loads through one enable goes behind an sg13g2_slgcp_1 whose test enable is `test_mode`, as
+  the RTL's own gates have it (`lp/gate_test_enable.py`). The enables are high on 2.9% of the workload's cycles
+  (`make lp-enables`). The DS1 drop interface keeps its hold muxes, since its enables are high on 52% of the cycles.
+- `lp/cts.tcl` builds the trees with sg13g2_buf_2 leaves, buffers every 300 um and no dummy loads, leaves the
+  gates' nets to its own small trees, balances late gated registers by moving their gates to earlier taps instead of
+  chains of buffers ahead of early ones, and takes the test clock muxes' core clock from the tap that balances their
+  registers with the free ones.
+- ECO round 4 (`flow/eco_hold.tcl`, which only release 1.3 runs) splits clock nets over the fanout limit, buffers
+  slow register and latch clock pins and puts delay cells ahead of the hold endpoints that round 3 leaves, each the
+  shortest that meets the hold margin while keeping the setup margin, or none.
+- Global route puts an antenna diode on the core edge beside each of the 27 inputs (`c2p`) of the output pads,
+  whose abstract carries no antenna data, as it does beside the macro pins (`flow/groute.tcl`).
+- `signoff/lodicule_m13_lp.toml` (lodicule_m13-lp) includes the locked `signoff/lodicule_m13_lp.limits.toml`, which
+  holds the workload's power to at most 100 mW, and has the modes func, shift and capture and a `[frozen]` table
+  that keeps release 1.0's pins, pin order and outline. `make own-checks-lp` runs release 1.0's own checks on
+  release 1.3's layout, the floorplan and scan targets with every item judged, the merge proof, the pad list against
+  release 1.0's, and the power and clock tree reports of both releases side by side (`lp/power_breakdown.py`,
+  `lp/clock_report.py`).
+
+r35's synthesis gave 44,951 cells (r34: 45,006), and its placed database passes every floorplan and scan item. Its
+routed database before the ECO read -0.147 ns of setup at the slow corner (TNS -3.797 ns; r34: -0.027 ns). ECO
+rounds 1 and 2 brought setup to +0.010 ns, and the hold repair of round 3 and its reroute took it to -0.091 ns (TNS
+-0.109 ns), which round 4, a hold round, does not repair. Round 4 split two clock nets over the fanout limit and put
+two delay cells ahead of hold endpoints, each within its setup guard. The figures by stage are in its record.
+
+From a clean checkout of this tree with an empty build folder (or a link to one),
+
+    make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record
+    make handoff PAD_LIST_RUN=<run>
+
+builds r35's layout and release 1.0's beside it and signs off release 1.3 with its own checks, writing the record of
+the new layout; a later run with `SIGNOFF_ARGS=--release` compares with it. That run has not been made: r35 took its
+first steps by hand, as its record says, and had not finished its ECO. With r35's setup miss, such a run would stop
+at the sign-off's slack check. `runs/signoff.csv` still holds r33's figures of r34's layout.
+
+Limits and open points of release 1.3:
+
+- Release 1.3 reads release 1.2's ID, because its registers are release 1.2's and the bench is locked. Software
+  tells the designs apart by the ID, and only the package marking tells the silicon of releases 1.2 and 1.3 apart,
+  and r35's layout reads the same ID as r34's, without and with the mends of rows C12 to C14.
+- No sign-off check has run on r35's layout, nor a run with `--record` or `--release`, and no hand-off was
+  collected from it. The `[[retimed]]` entries
+  now name single bits, and no rtl check has read them yet; the own merge proof passes (`make own-lp-merges`).
+- The sign-off's antenna check sees no gate on the 27 output pad inputs or on the macro pins, whose abstracts carry
+  no antenna data. Their nets are protected by diodes, not measured.
+- r35's layout needs a setup repair of about 0.1 ns at the slow corner on its routed database, as a scripted stage,
+  before its sign-off.
+- From r34's layout, not yet read on r35's: nine tree buffers drove nothing (0.018 mW together), the SPI clock's
+  tree was deeper than release 1.0's (13 levels against 5), the own clock report read 0.420 ns of slew at the input
+  of one leaf buffer, which no check holds (row F13), and power recovery by downsizing after route was not tried.
+
+## Releases 1.0 to 1.2
+
+Releases 1.0, 1.1 and 1.2 were built and signed off with `--release` by `make signoff` at commit 77d0ef8 and the
+commits that each section names (runs r25, r27 and r29). They keep the RTL from before rows C12 to C14, so this tree
+no longer builds them, apart from release 1.0's layout, which `make signoff` takes from commit 77d0ef8 for release
+1.3. Their ECO stages, the capture stage of release 1.1 (`eco/capture.mk` and `eco/capture_*`) and the PLM ECO of
+release 1.2 (`eco/plm.mk`, `eco/plm_checks.mk`, `eco/plm_*.py` and `eco/plm_*.tcl`), their configurations
+(lodicule_m13, lodicule_m13-capture and lodicule_m13-plm) and their own checks stay in the tree, outside
+`make signoff` and CI, and run in a checkout of that commit:
+
+    git checkout 77d0ef8
+    make signoff RELEASES="1.0 1.1 1.2" THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release
+
+The patches in `eco/plm/` still make release 1.3's copy of the RTL. The three configurations here list the four
+merged bits of `rx_m12` in `[[retimed]]`, as release 1.3's does; at 77d0ef8 they list the whole buses `s2_take`,
+`s2_lane_slot`, `s1_addr` and `s2_addr`, so the sign-off runs of releases 1.0 to 1.2 left those buses' cones to the
+random runs (`doc/design_review.rst` row F16). The sections below describe these releases as that commit builds them.
+
+### Release 1.0
 
 Release 1.0 is the layout of run r25, made from commit 6f71b35, and every figure in this README's targets table,
 in `doc/integration.rst` and in `doc/pad_list.rst` comes from that run (`runs/r25_release_1_0.rst`). The commits
@@ -213,7 +289,7 @@ reasons in `doc/integration.rst` (What is still open) and `runs/r25_release_1_0.
 - clock tree nets with antenna diodes are over fanout 8 by OpenSTA's count, which the sign-off command does not
   use.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 adds the scan capture mode to release 1.0 and changes nothing in its layout. In capture (`test_mode` 1,
 `scan_en` 0) every flop runs on the `clk_core` pad through the test clock multiplexers, so the paths between the
@@ -272,7 +348,7 @@ The same `make signoff` rebuilds and signs off release 1.0, whose hand-off `make
 Still open for release 1.1: capture is timed, not simulated, and no ATPG patterns exist; the other open items of
 release 1.0 above stand.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 changes two things, both as a metal-only ECO on release 1.0's final layout. C2 of 0x01 (equipped,
 non-specific) now counts as a match in the demapper's payload label check, as ITU-T G.806 asks of a path
@@ -333,92 +409,6 @@ the aim of 0.005 ns (at most 0.032 ns, each keeping over 2.3 ns of setup or 0.2 
 take about 44 s together, over the 40 s that the sign-off command suggests, which it notes; and the open items of
 releases 1.0 and 1.1 stand.
 
-## Release 1.3
-
-Release 1.3 is release 1.2's function (the copy that `make plm-src` writes, ID 0x4D130102) in a new layout of lower
-power, on release 1.0's die, pad ring, pins and pin order, so that it drops into release 1.0's package and board. The
-RTL and testbench are release 1.2's. Its layout is that of the release run r34 (`runs/r34_release_1_3.rst`), made
-from commit 74f9972 with r33's record added at 91e269f, and every figure of this section comes from r34 unless it
-names another run. r34 gave SIGNOFF PASS for lodicule_m13-lp with `--release` (30 checks, none open), 85.6 mW on the
-workload against the goal of at most 100 mW, every own check of release 1.3 passing, and release 1.0's final
-database rebuilt with r25's sha256 (5d6591c5...) from the shared scripts.
-
-Where release 1.0's 117.3 mW go, and why these measures, is in `runs/r30_power_plan.rst`: 80 mW are clocking, 36.4
-of them in 7,076 registers that no gate feeds, 19.9 in buf_8 leaf drivers and 19.5 in the tree above them, its
-dummy loads and its balancing chains. What release 1.3 changes, in its own scripts and build folder (`lp/`,
-build/lp, 8 threads):
-
-- `lp/synth.tcl` is release 1.0's synthesis with yosys `clockgate` ahead of flop mapping: every group of four or
-  more registers that loads through one enable goes behind an sg13g2_slgcp_1 whose test enable is `test_mode`, as
-  the RTL's own gates have it (`lp/gate_test_enable.py`). The enables are high on 2.9% of the workload's cycles
-  (`make lp-enables`). The DS1 drop interface keeps its hold muxes, since its enables are high on 52% of the cycles.
-- `lp/cts.tcl` builds the trees with sg13g2_buf_2 leaves, buffers every 300 um and no dummy loads, leaves the
-  gates' nets to its own small trees, balances late gated registers by moving their gates to earlier taps instead of
-  chains of buffers ahead of early ones, and takes the test clock muxes' core clock from the tap that balances their
-  registers with the free ones.
-- ECO round 4 (`flow/eco_hold.tcl`, which only release 1.3 runs) splits clock nets over the fanout limit, buffers
-  slow register and latch clock pins and puts delay cells ahead of the hold endpoints that round 3 leaves.
-- `signoff/lodicule_m13_lp.toml` (lodicule_m13-lp) includes the locked `signoff/lodicule_m13_lp.limits.toml`, which
-  holds the workload's power to at most 100 mW, and has the modes func, shift and capture and a `[frozen]` table
-  that keeps release 1.0's pins, pin order and outline. `make own-checks-lp` runs release 1.0's own checks on
-  release 1.3's layout, the pad list against release 1.0's, and the power and clock tree reports of both releases
-  side by side (`lp/power_breakdown.py`, `lp/clock_report.py`).
-
-| figure | release 1.0 (r25; sign-off figures of r29) | release 1.3 (r34) |
-|---|---|---|
-| power on the workload, typical corner, func mode | 117.3 mW | 85.6 mW (goal at most 100 mW) |
-| clock, sequential, combinational, macro, pad power | 39.8, 40.8, 10.6, 17.2, 8.9 mW | 20.3, 29.2, 10.1, 17.1, 8.9 mW |
-| clk_core network power (gates, tree, sinks), own report | 39.2 mW | 19.9 mW |
-| clk_core insertion delay at slow, min / mean / max | 2.970 / 3.317 / 4.260 ns | 2.138 / 2.633 / 3.127 ns |
-| cells at synthesis (sign-off count); clock gates in the layout | 51,877; 189 | 45,006; 622 (621 from synthesis, one copy from repair) |
-| hold cells | 1,202 | 1,399 |
-| routed database before the ECO, setup at slow (TNS) | -0.550 ns (-5.942 ns) | -0.027 ns (-0.030 ns) |
-| setup at slow after the ECO, func / shift / capture | +0.008 / +9.782 / +9.782 ns | +0.118 / +10.675 / +10.675 ns |
-| hold at fast, every mode | +0.033 ns | +0.033 ns |
-| ECO clock delay cells | 2 | 0 (6 sink buffers beside slow clock pins) |
-| clock pin slew at typical; port skew | 124.6 ps; 0.981 ns | 117.8 ps; 0.626 ns |
-| utilization (sign-off), IR drop | 61.56%, 1.06% | 57.97%, 0.77% |
-| DRC, LVS, antenna | 0, 25 of 25, 0 | 0, 25 of 25, 0 |
-
-r34 took 3 hours 21 minutes on 8 threads from the empty build folder to the own checks: the two flows side by side
-2:17, then `make signoff RELEASES=1.3` 1:04, with the sign-off command 48 minutes of it. Its record gives each step,
-the table of release 1.0 against 1.3 by mode and corner, and the breakdowns by class, unit and clock tree
-(`runs/r34_reports/`). The hand-off
-(`make handoff HANDOFF_RELEASE=1.3 PAD_LIST_RUN=r34`) holds release 1.3's views with the SDC of the three modes,
-timing, power and IR reports, MBIST and scan shift rerun on its netlist, and a manifest (`runs/r34_handoff_1_3/`).
-`runs/r34_layout.png` is the final layout.
-
-To rebuild release 1.3 as r34 did, clone the repository at commit 91e269f or later, make build/ an empty folder (or a
-link to one), and run:
-
-    make signoff RELEASES=1.3 THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
-    make handoff HANDOFF_RELEASE=1.3 PAD_LIST_RUN=r34
-
-Without `RELEASES`, `make signoff` builds and signs off all four releases. From the measured steps that run would
-take about 5 hours 3 minutes on 8 threads (r34's two flows 2:17, r29's ECO stages 0:13 and three sign-off runs side
-by side 1:21, r34's sign-off 0:48, and the own checks of r29 and r34 0:24), over five hours, so the release run of
-release 1.3 was limited to its line with `RELEASES=1.3`, and releases 1.0 to 1.2 stand on r29. A run of all four
-has not been made. `RELEASES="1.0 1.1 1.2"` runs the steps of r29.
-
-Limits and open points of release 1.3:
-
-- Release 1.3 reads release 1.2's ID, because its function and registers are release 1.2's and the bench is locked.
-  Software tells the designs apart by the ID, and only the package marking tells the silicon of releases 1.2 and 1.3
-  apart.
-- r34 ran in two steps in one clone: the two flows first, while r33 wrote the record, then `make signoff` after the
-  clone took r33's record commit, which found every flow stage up to date (`runs/r34_release_1_3.rst`).
-- Hold cells rose to 1,399 against release 1.0's 1,202; they draw 0.21 mW. Nine tree buffers drive nothing, leaves
-  whose loads all moved to other taps (0.018 mW together). The SPI clock's tree is deeper than release 1.0's (13
-  levels against 5, and 0.94 ns of spread over its registers at slow against 0.02 ns) behind its four new gates;
-  the sign-off's slack and clocks checks pass it.
-- The sign-off's lock check read not applicable in r34's clone, whose folder had no specification lock beside it; on
-  a checkout of the same commit with the lock beside it, and in r33, it passed 3 of 3 (`doc/design_review.rst`
-  row F12).
-- The project's clock report reads 0.420 ns of slew at the typical corner at the input of one leaf buffer of the core
-  tree. No check holds slews inside the tree; the sign-off holds the register and macro clock pins (117.8 ps) and
-  the Liberty limits (row F13).
-- Power recovery by downsizing after route was not tried.
-
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
@@ -434,11 +424,11 @@ read the same checksums of the kit and the flow platform.
 | rtl/ | SystemVerilog, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
 | tb/ | the self-checking top-level testbench, driving the pads only |
 | model/ | the bit-exact Python reference model and the generator of tests/cases |
-| tests/ | generated vectors (cases), unit benches of the engines (unit), netlist and four-state benches (gate, rtl) |
+| tests/ | generated vectors and the cases of the project's checks (cases), unit benches of the engines and of the latest mends (unit), netlist and four-state benches (gate, rtl) |
 | constraints/ | SDC by mode: func, shift and capture (release 1.1, 1.2) |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, GDS, ECO and view scripts |
-| scripts/ | the floorplan check, the project's own sign-off checks, the pad list and the hand-off collection |
-| eco/ | the capture stage of release 1.1 (capture timing by clock tree, the gate that decides the ECO, the capture SDC view); the PLM ECO of release 1.2 (the patches in eco/plm/, the copy, the finder, edit, routing and finishing scripts, the slack comparison, the own checks' rules) and their make rules |
+| scripts/ | the floorplan and scan check, the project's own sign-off checks, the proof of the register merges, the pad list and the hand-off collection |
+| eco/ | the patches in eco/plm/ that make release 1.3's copy of the RTL; the capture stage of release 1.1 and the PLM ECO of release 1.2 with their own checks and make rules, which run at commit 77d0ef8 |
 | lp/ | release 1.3's line: synthesis with clock gates, the clock tree, its settings, the enable-duty analysis, the power and clock tree reports, its own checks and their make rules |
 | signoff/ | the sign-off configurations of release 1.0 (lodicule_m13), release 1.1 (lodicule_m13-capture), release 1.2 (lodicule_m13-plm) and release 1.3 (lodicule_m13-lp), and the locked limits |
 | doc/ | specification, interface, integration notes, pad list and design review |

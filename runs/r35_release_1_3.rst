@@ -5,7 +5,7 @@ r35 lays out release 1.3 again after three RTL mends and two flow repairs (``doc
 F14 and F15). The mends are release 1.3's alone: the transmit slip queue of ``tx_m12`` holds 5 bits per DS3,
 ``rx_demapper`` decides a J1 move from the flywheel's position and raises LOM on the 1,566th byte without a marker,
 and REI-P values of 9 to 15 count nothing. Global route puts a diode beside each of the 27 output pad inputs, and ECO
-round 4 keeps only delay cells that pass its setup guard. The run did not reach its GDS within the session, and no
+round 4 keeps only delay cells that pass its setup guard. The run was stopped in ECO round 4, before its GDS, and no
 sign-off check has run on its layout.
 
 What ran
@@ -31,7 +31,7 @@ Results
 Release 1.0's tree rebuilt r25's final database with the same sha256 (5d6591c5...) by 05:16, and the power check on
 it read 117.29 mW, r29's figure.
 
-Release 1.3's flow reached ECO round 4 at 06:18 and was still in it, rerouting, at 06:50. Its figures by stage, at the slow corner in func mode and at the
+Release 1.3's flow reached ECO round 4 at 06:18 and was stopped in it at 06:48. Its figures by stage, at the slow corner in func mode and at the
 fast corner for hold, from the stage logs:
 
 .. list-table::
@@ -73,11 +73,17 @@ fast corner for hold, from the stage logs:
      -
      -
      - two clock nets split (9 and 16 loads, three sg13g2_buf_16) and two sg13g2_dlygate4sd1_1 ahead of
-       ``u_spi_slave.req_wdata[21]`` and ``[17]`` (hold +0.028 to +0.101 ns, setup kept); still rerouting
+       ``u_spi_slave.req_wdata[21]`` and ``[17]`` (hold +0.028 to +0.101 ns, setup kept); stopped, see below
 
 The layout after round 3 misses setup by 0.091 ns at the slow corner, where r34's met it by 0.118 ns. Round 4 does
 not repair setup, so r35's final layout is expected to miss it too. It needs a setup repair on the routed database,
 as a scripted stage, before its sign-off.
+
+Round 4 did not converge, and the run was stopped at 06:48. After its reroute, the fanout split that follows it
+(``flow/groute_edits.tcl``) found the same two nets of ``rx_m12`` (``net3422`` and ``net3598``) at 9 loads in each of
+three passes, moved 2 gates of each to a new sg13g2_buf_4 every time, and rerouted again, about ten minutes a pass.
+No antenna repair ran between the passes, so the count that stays at 9 does not come from new diodes. The cause was
+not found, and the split needs a bound on its passes and a check that a pass lowers the count.
 
 What was not done
 -----------------

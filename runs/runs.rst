@@ -492,7 +492,7 @@ something are beside this file.
      - r34
    * - release 1.3 third layout: RTL mends C12 to C14, pad input diodes, ECO round 4 setup guard
      - release 1.2's function with the mends
-     - ECO round 4, not finished; no sign-off
+     - ECO round 4, stopped: its fanout split repeated on two nets; no sign-off
      - -0.091
      - -0.109
      - +0.032

@@ -13,7 +13,7 @@ south corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-
 
 **Status: release 1.3 is the delivered release, and this tree builds it alone. Its signed-off layout is still
 that of run r34, which predates the RTL mends of rows C12 to C14 and the flow repairs of rows F14 and F15. Run r35
-is laying out the mended release 1.3 again and had reached the last ECO round when this was written, with setup
+laid out the mended release 1.3 again up to the last ECO round, which did not converge and was stopped, with setup
 0.091 ns short at the slow corner after round 3. The sign-off command's bench, coverage and mutants pass on the
 mended RTL, but no sign-off check has run on the new layout, so the mended release 1.3 is not signed off.
 Releases 1.0, 1.1 and 1.2 keep the layouts of runs r25 to r29, which `make signoff` built and signed off at commit
@@ -153,8 +153,8 @@ takes about six minutes. `HANDOFF_RELEASE=1.0`, `1.1` and `1.2` collect the earl
 Release 1.3 is release 1.2's function (the copy that `make plm-src` writes, ID 0x4D130102) with the RTL mends of
 rows C12 to C14, in a layout of lower power on release 1.0's die, pad ring, pins and pin order, so that it drops into
 release 1.0's package and board. Run r35 (`runs/r35_release_1_3.rst`) began to lay it out at 8 threads from the RTL
-of commit 2ccfc53 and the flow of commit 262814e, and had reached the last ECO round, not its GDS, when this was
-written. No sign-off check has run on its layout. The last signed-off layout of release 1.3 is r34's (`runs/r34_release_1_3.rst`, SIGNOFF PASS with
+of commit 2ccfc53 and the flow of commit 262814e, and was stopped in the last ECO round, before its GDS. No
+sign-off check has run on its layout. The last signed-off layout of release 1.3 is r34's (`runs/r34_release_1_3.rst`, SIGNOFF PASS with
 `--release`, 85.6 mW), made from commit 74f9972 without the mends and the flow repairs. Its figures against release
 1.0's:
 
@@ -203,7 +203,9 @@ r35's synthesis gave 44,951 cells (r34: 45,006), and its placed database passes 
 routed database before the ECO read -0.147 ns of setup at the slow corner (TNS -3.797 ns; r34: -0.027 ns). ECO
 rounds 1 and 2 brought setup to +0.010 ns, and the hold repair of round 3 and its reroute took it to -0.091 ns (TNS
 -0.109 ns), which round 4, a hold round, does not repair. Round 4 split two clock nets over the fanout limit and put
-two delay cells ahead of hold endpoints, each within its setup guard. The figures by stage are in its record.
+two delay cells ahead of hold endpoints, each within its setup guard, but the fanout split after its reroute found
+the same two nets of `rx_m12` at 9 loads in each of three passes, added a buffer each time, and was stopped. The
+figures by stage are in its record.
 
 From a clean checkout of this tree with an empty build folder (or a link to one),
 
@@ -212,7 +214,7 @@ From a clean checkout of this tree with an empty build folder (or a link to one)
 
 builds r35's layout and release 1.0's beside it and signs off release 1.3 with its own checks, writing the record of
 the new layout; a later run with `SIGNOFF_ARGS=--release` compares with it. That run has not been made: r35 took its
-first steps by hand, as its record says, and had not finished its ECO. With r35's setup miss, such a run would stop
+first steps by hand, as its record says, and was stopped in its ECO. With r35's setup miss, such a run would stop
 at the sign-off's slack check. `runs/signoff.csv` still holds r33's figures of r34's layout.
 
 Limits and open points of release 1.3:
@@ -226,7 +228,8 @@ Limits and open points of release 1.3:
 - The sign-off's antenna check sees no gate on the 27 output pad inputs or on the macro pins, whose abstracts carry
   no antenna data. Their nets are protected by diodes, not measured.
 - r35's layout needs a setup repair of about 0.1 ns at the slow corner on its routed database, as a scripted stage,
-  before its sign-off.
+  before its sign-off, and the fanout split of ECO round 4 needs a bound on its passes and a check that each pass
+  lowers the count; the cause of its repeats was not found.
 - From r34's layout, not yet read on r35's: nine tree buffers drove nothing (0.018 mW together), the SPI clock's
   tree was deeper than release 1.0's (13 levels against 5), the own clock report read 0.420 ns of slew at the input
   of one leaf buffer, which no check holds (row F13), and power recovery by downsizing after route was not tried.

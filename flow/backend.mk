@@ -24,10 +24,20 @@ DECAP_INPUTS := $(REPAIR_ODB) flow/decap_spares.tcl $(BACKEND_COMMON)
 GROUTE_INPUTS := $(DECAP_ODB) flow/groute.tcl flow/groute_edits.tcl $(BACKEND_COMMON)
 DROUTE_INPUTS := $(GROUTE_ODB) flow/droute.tcl flow/route_watch.py $(BACKEND_COMMON)
 FINISH_INPUTS := $(DROUTE_ODB) flow/finish.tcl $(BACKEND_COMMON)
-ECO_INPUTS := $(ROUTED_ODB) flow/extract.tcl flow/eco.tcl flow/eco_fixes.tcl flow/eco_clock.tcl flow/eco_hold.tcl \
-	flow/final_timing.tcl flow/route_watch.py $(BACKEND_COMMON)
+# Each ECO round is a stage of its own, with its database in its folder: round 1 in eco/, round N in ecoN/
+ECO_COMMON := flow/extract.tcl flow/eco.tcl flow/groute_edits.tcl flow/route_watch.py $(BACKEND_COMMON)
+ECO1_ODB := $(FLOW_OUT)/eco/lodicule_m13.odb
+ECO2_ODB := $(FLOW_OUT)/eco2/lodicule_m13.odb
+ECO3_ODB := $(FLOW_OUT)/eco3/lodicule_m13.odb
+ECO4_ODB := $(FLOW_OUT)/eco4/lodicule_m13.odb
+ECO1_INPUTS := $(ROUTED_ODB) flow/eco_fixes.tcl $(ECO_COMMON)
+ECO2_INPUTS := $(ECO1_ODB) flow/eco_clock.tcl $(ECO_COMMON)
+ECO3_INPUTS := $(ECO2_ODB) $(ECO_COMMON)
+ECO4_INPUTS := $(ECO3_ODB) flow/eco_hold.tcl $(ECO_COMMON)
 # Release 1.3 sets ECO_HOLD_ROUND, which adds round 4 (flow/eco_hold.tcl) after round 3
 ECO_HOLD_ROUND ?=
+ECO_LAST_ODB := $(if $(ECO_HOLD_ROUND),$(ECO4_ODB),$(ECO3_ODB))
+FINAL_INPUTS := $(ECO_LAST_ODB) flow/final_timing.tcl $(BACKEND_COMMON)
 GDS_INPUTS := $(FINAL_ODB) flow/gds.py
 VIEWS_INPUTS := $(FINAL_ODB) flow/views.tcl scripts/checks/views.py $(BACKEND_COMMON)
 
@@ -57,7 +67,11 @@ $(FLOW_OUT)/groute.stamp: $(GROUTE_INPUTS)
 $(FLOW_OUT)/droute.stamp: $(DROUTE_INPUTS)
 $(FLOW_OUT)/finish.stamp: $(FINISH_INPUTS)
 $(FLOW_OUT)/gds.stamp: $(GDS_INPUTS)
-$(FLOW_OUT)/eco.stamp: $(ECO_INPUTS)
+$(FLOW_OUT)/eco1.stamp: $(ECO1_INPUTS)
+$(FLOW_OUT)/eco2.stamp: $(ECO2_INPUTS)
+$(FLOW_OUT)/eco3.stamp: $(ECO3_INPUTS)
+$(FLOW_OUT)/eco4.stamp: $(ECO4_INPUTS)
+$(FLOW_OUT)/final.stamp: $(FINAL_INPUTS)
 $(FLOW_OUT)/views.stamp: $(VIEWS_INPUTS)
 
 define backend_stage
@@ -87,26 +101,34 @@ $(ROUTED_ODB): $(FLOW_OUT)/finish.stamp
 	$(call backend_stage,finish,flow/finish.tcl)
 
 # ECO repair and rerouting on the routed layout (round 1), the clock edits on round 1's own extraction (round 2),
-# hold repair on round 2's own extraction (round 3), then the final layout's timing on its own extraction
-$(FINAL_ODB): $(FLOW_OUT)/eco.stamp
+# hold repair on round 2's own extraction (round 3), and in release 1.3 setup sizing and delay cells on round 3's
+# (round 4). Each round extracts its input database, then edits and reroutes it.
+define eco_round
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
-	EXTRACT_ODB=$(ROUTED_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco_extract.log \
-		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco_extract.log; exit 1)
-	$(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco.log -- \
-		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco.log; exit 1)
-	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco2 $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco2_extract.log \
-		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco2_extract.log; exit 1)
-	ECO_ROUND=2 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco2.log -- \
-		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco2.log; exit 1)
-	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco3 $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco3_extract.log \
-		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco3_extract.log; exit 1)
-	ECO_ROUND=3 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco3.log -- \
-		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco3.log; exit 1)
-	$(if $(ECO_HOLD_ROUND),EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(FLOW_OUT)/eco4 $(BACKEND_OPENROAD) \
-		-log $(FLOW_OUT)/logs/eco4_extract.log flow/extract.tcl > /dev/null \
-		|| (tail -20 $(FLOW_OUT)/logs/eco4_extract.log; exit 1))
-	$(if $(ECO_HOLD_ROUND),ECO_ROUND=4 $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco4.log -- \
-		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco4.log; exit 1))
+	EXTRACT_ODB=$(2) EXTRACT_DIR=$(dir $@) $(BACKEND_OPENROAD) -log $(FLOW_OUT)/logs/eco$(3)_extract.log \
+		flow/extract.tcl > /dev/null || (tail -20 $(FLOW_OUT)/logs/eco$(3)_extract.log; exit 1)
+	ECO_ROUND=$(1) $(FLOW_PYTHON) flow/route_watch.py --log $(FLOW_OUT)/logs/eco$(3).log -- \
+		$(BACKEND_OPENROAD) flow/eco.tcl || (tail -20 $(FLOW_OUT)/logs/eco$(3).log; exit 1)
+endef
+
+$(ECO1_ODB): $(FLOW_OUT)/eco1.stamp
+	$(call eco_round,1,$(ROUTED_ODB),)
+
+$(ECO2_ODB): $(FLOW_OUT)/eco2.stamp
+	$(call eco_round,2,$(ECO1_ODB),2)
+
+$(ECO3_ODB): $(FLOW_OUT)/eco3.stamp
+	$(call eco_round,3,$(ECO2_ODB),3)
+
+$(ECO4_ODB): $(FLOW_OUT)/eco4.stamp
+	$(call eco_round,4,$(ECO3_ODB),4)
+
+# The last round's database, DEF and netlists become the final layout, timed on its own extraction
+$(FINAL_ODB): $(FLOW_OUT)/final.stamp
+	@mkdir -p $(FLOW_OUT)/final
+	for file in lodicule_m13.def lodicule_m13.v lodicule_m13_pg.v lodicule_m13.odb; do \
+		cp $(dir $(ECO_LAST_ODB))$$file $(FLOW_OUT)/final/$$file || exit 1; \
+	done
 	$(call backend_stage,final_timing,flow/final_timing.tcl)
 
 $(FINAL_GDS): $(FLOW_OUT)/gds.stamp

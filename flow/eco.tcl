@@ -1,19 +1,21 @@
-# ECO on the routed database, in three rounds (openroad). ECO_ROUND=1 (the default): repair on the extracted
-# layout, the listed fixes, incremental routing, antenna repair and fill, from the routed database into the final
-# one. ECO_ROUND=2: the clock edits of flow/eco_clock.tcl on the final database, read on its own extraction, since
-# round 1's repair read 0.104 ns of setup slack in its session where the rerouted layout gave -0.106 ns (r12).
-# ECO_ROUND=3: hold repair on the extraction of round 2's result, whose guard reads new nets without parasitics and
-# lends skew cells some hold. ECO_ROUND=4, which only release 1.3 runs: delay cells ahead of the hold endpoints that
-# round 3 left (flow/eco_hold.tcl).
+# ECO on the routed database, in rounds (openroad). Round N reads the database of round N-1 (round 1 the routed
+# one) and writes its own into its folder (eco, eco2, eco3, eco4), beside the extraction that it read, so that make
+# starts again from the round whose inputs changed. ECO_ROUND=1 (the default): repair on the extracted layout, the
+# listed fixes, incremental routing, antenna repair and fill. ECO_ROUND=2: the clock edits of flow/eco_clock.tcl on
+# round 1's result, read on its own extraction, since round 1's repair read 0.104 ns of setup slack in its session
+# where the rerouted layout gave -0.106 ns (r12). ECO_ROUND=3: hold repair on the extraction of round 2's result,
+# whose guard reads new nets without parasitics and lends skew cells some hold. ECO_ROUND=4, which only release 1.3
+# runs: setup sizing and delay cells ahead of the hold endpoints that round 3 left (flow/eco_hold.tcl).
 source flow/backend_setup.tcl
 set_thread_count $threads
 source flow/groute_edits.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$eco_round ni {1 2 3 4}} { error "ECO: no round $eco_round" }
 set round_suffix [expr {$eco_round == 1 ? "" : $eco_round}]
-read_db [expr {$eco_round == 1 ? "$routed_dir/$top.odb" : "$final_dir/$top.odb"}]
+proc eco_round_dir {round} { return $::out_dir/eco[expr {$round == 1 ? "" : $round}] }
+read_db [expr {$eco_round == 1 ? "$routed_dir/$top.odb" : "[eco_round_dir [expr {$eco_round - 1}]]/$top.odb"}]
 set block [ord::get_db_block]
-set eco_dir $out_dir/eco$round_suffix
+set eco_dir [eco_round_dir $eco_round]
 file mkdir $eco_dir
 
 # Timing of the layout on the parasitics that flow/extract.tcl wrote. Round 2 also reads the typical corner in func
@@ -91,7 +93,7 @@ proc touch_pin {pin} {
 proc hold_buffer {cell pins} {
     set name eco_[incr ::fixes]
     foreach pin $pins { touch_pin $pin }
-    insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins [get_pins $pins] -buffer_name $name -net_name ${name}_net
+    insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins [edit_pins $pins] -buffer_name $name -net_name ${name}_net
     lappend ::touched ${name}_net
 }
 
@@ -395,10 +397,10 @@ set file [open $report_dir/eco${round_suffix}_drc_final.rpt]
 foreach line [split [read $file] \n] { if {[string match "violation type:*" $line]} { incr markers } }
 close $file
 
-write_db $final_dir/$top.odb
-write_def $final_dir/$top.def
-write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $final_dir/$top.v
-write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/${top}_pg.v
+write_def $eco_dir/$top.def
+write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $eco_dir/$top.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $eco_dir/${top}_pg.v
+write_db $eco_dir/$top.odb
 
 set file [open $report_dir/eco$round_suffix.txt w]
 puts $file "fixes_listed $fixes"

@@ -154,7 +154,7 @@ proc eco_clock_group {kind net pins insts ends cells} {
     foreach cell $cells {
         if {!$inserted} {
             set name eco_clock_[incr ::fixes]
-            insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins [get_pins $pins] \
+            insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins [edit_pins $pins] \
                 -location [eco_pin_centre $pins] -buffer_name $name -net_name ${name}_net
             set inserted 1
         } else {

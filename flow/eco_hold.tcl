@@ -1,8 +1,9 @@
-# ECO round 4, sourced by flow/eco.tcl: clock nets over the fanout limit split, then a delay cell ahead of each
-# endpoint that round 3's hold repair left short of eco_hold_margin (RSZ-0064). Release 1.3's first layout kept one
-# such endpoint, a scan input behind a late gated tree at -0.201 ns (slow), where repair_timing added nothing. Each
-# gets the shortest cell of eco_hold_cells that meets eco_hold_margin while the pin keeps eco_setup_margin in every
-# scene, else the longest that keeps it, and none where even the shortest would take the setup margin.
+# ECO round 4, sourced by flow/eco.tcl: clock nets over the fanout limit split, setup repaired by sizing, then a
+# delay cell ahead of each endpoint that round 3's hold repair left short of eco_hold_margin (RSZ-0064). Release
+# 1.3's first layout kept one such endpoint, a scan input behind a late gated tree at -0.201 ns (slow), where
+# repair_timing added nothing. Each gets the shortest cell of eco_hold_cells that meets eco_hold_margin while the
+# pin keeps eco_setup_margin in every scene, else the longest that keeps it, and none where even the shortest would
+# take the setup margin.
 set eco_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_log {}
 
@@ -106,7 +107,7 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */GAT
 dict for {net pins} $slow_pins {
     set name eco_sinkbuf_[incr ::fixes]
     foreach pin $pins { touch_pin $pin }
-    insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_buf_2] 0] -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_buf_2] 0] -load_pins [edit_pins $pins] \
         -location [hold_pin_centre $pins] -buffer_name $name -net_name ${name}_net
     set out [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
     $out setSigType CLOCK
@@ -118,6 +119,13 @@ set file [open $report_dir/eco_clock_fanout.txt w]
 foreach line $split_log { puts $file $line }
 close $file
 puts "ECO clock fanout and sink slew:\n[join $split_log \n]"
+
+# Setup by sizing alone, as in round 1, on paths under eco_setup_margin at the slow corner, before the hold cells
+# and their setup guard. Each round's reroute moves slack by up to 0.1 ns (r21: +0.044 ns in round 1's session,
+# -0.084 ns after its reroute), and nothing after round 3 repaired setup: r35 ended round 3 at -0.091 ns.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
+puts [format "ECO round 4 setup after sizing: %.3f ns" [expr {[sta::worst_slack_scene func_slow max] * 1e9}]]
 
 set hold_ends {}
 foreach path [sta::find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 \
@@ -155,7 +163,10 @@ foreach pin [dict keys $hold_ends] {
     if {$setup_miss && $kept ne ""} {
         replace_cell [get_cells $inst_name] [lindex [get_lib_cells $kept] 0]
     } elseif {$setup_miss} {
-        remove_buffers [get_cells $inst_name]
+        # remove_buffers with an empty or unmatched argument strips every buffer, the clock tree too
+        set cells [get_cells -quiet $inst_name]
+        if {[llength $cells] != 1} { error "ECO hold: $inst_name names [llength $cells] cells" }
+        remove_buffers $cells
         set inst_name "removed"
     }
     lassign [pin_slacks $pin] hold setup

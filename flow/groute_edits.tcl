@@ -48,6 +48,27 @@ proc edit_log {line} {
 
 proc edit_dbu {} { return [[ord::get_db_block] getDbUnitsPerMicron] }
 
+# Pins by their full names, one lookup a name. get_pins on a list of names finds none whose name holds an escaped
+# bracket (u_core/u_rx_m12/s1_visit\[18\]$_DFF_PN0_/D), so r35's fanout split moved one of two gates a pass and
+# found the same net at 9 loads again, three passes a round, in every round.
+proc edit_pins {names} {
+    set pins {}
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} { error "edit: no pin named $name" }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Input loads of a net, as the fanout limit counts them: input pins and output ports
+proc edit_net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+    return $loads
+}
+
 # Centre of an instance, in microns
 proc edit_centre {inst} {
     set box [$inst getBBox]
@@ -344,9 +365,13 @@ proc edit_split_fanout {prefix} {
         set location [list [expr {$sum_x / $moved}] [expr {$sum_y / $moved}]]
         set buffer ${prefix}_[incr added]
         set new_inst [edit_made [insert_buffer -buffer_cell [lindex [get_lib_cells $::edit_fanout_buffer] 0] \
-            -load_pins [get_pins $pins] -location $location -buffer_name $buffer -net_name ${buffer}_net] $buffer]
-        edit_log [format "fanout %s: %d loads; %d gates to %s %s" [$net getName] $loads $moved \
-            $::edit_fanout_buffer [$new_inst getName]]
+            -load_pins [edit_pins $pins] -location $location -buffer_name $buffer -net_name ${buffer}_net] $buffer]
+        set left [edit_net_loads $net]
+        edit_log [format "fanout %s: %d loads; %d gates to %s %s, %d loads left" [$net getName] $loads $moved \
+            $::edit_fanout_buffer [$new_inst getName] $left]
+        if {$left != $loads - $moved + 1} {
+            error "fanout split: [$net getName] has $left loads after moving $moved of $loads to [$new_inst getName]"
+        }
     }
     return $added
 }
@@ -356,10 +381,7 @@ proc edit_fanout_over {} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-        set loads 0
-        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
-        if {$loads > $::edit_fanout_limit} { incr count }
+        if {[edit_net_loads $net] > $::edit_fanout_limit} { incr count }
     }
     return $count
 }

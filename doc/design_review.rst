@@ -514,9 +514,12 @@ the flow and of the checks that release 1.3 relies on.
        ``rx_m12``, so the sign-off's rtl check proved none of their bits and left their cones to random runs, the
        write address of ``u_rx_hunt2`` among them. Its reason cited a proof that was not in the repository.
      - medium
-     - The entries name the four bits that synthesis merges (``s2_take[1]``, ``s2_lane_slot[3]``, ``s1_addr[0]``,
-       ``s2_addr[0]``), each with its partner and reason in ``scripts/checks/merges.toml``, and
-       ``scripts/checks/merge_proof.tcl`` proves the pairs equal from reset.
+     - ``scripts/checks/merges.toml`` lists the four bits that synthesis merges (``s2_take[1]``,
+       ``s2_lane_slot[3]``, ``s1_addr[0]``, ``s2_addr[0]``), each with its partner and reason, and
+       ``scripts/checks/merge_proof.tcl`` proves the pairs equal from reset. The rtl check pairs the last three
+       itself, so ``[[retimed]]`` names only the 2-bit ``s2_take``: named as the single bit ``s2_take[1]``, which the
+       netlist no longer has, the check proved bits 7 to 9 of the 27 contexts without the merge and failed on all 81
+       (run r36). What ``s2_take[0]`` feeds therefore still rests on the random runs.
      - ``make own-lp-merges`` in CI and in ``make own-checks-lp``: the proof, the netlist against the list, and a wrong
        pair that must be refuted.
    * - F17

@@ -10,9 +10,9 @@ LP_CHECK_START ?= $(RELEASE_1_0_FLOW)/final/lodicule_m13.odb
 LP_CHECK_OUT ?= build/own_lp
 
 LP_OWN_CHECKS := own-lp-decap own-lp-spares own-lp-routing-layers own-lp-clocks own-lp-utilization own-lp-floorplan \
-	own-lp-merges own-lp-fourstate own-lp-scan own-lp-mbist own-lp-pad-list own-lp-power
+	own-lp-merges own-lp-fourstate own-lp-scan own-lp-mbist own-lp-pad-list own-lp-power own-lp-antenna-gds
 
-.PHONY: own-checks-lp $(LP_OWN_CHECKS) lp-check-floorplan lp-check-floorplan-cases
+.PHONY: own-checks-lp $(LP_OWN_CHECKS) lp-check-floorplan lp-check-floorplan-cases check-antenna-gds-cases
 
 own-checks-lp:
 	@failed=""; \
@@ -106,3 +106,23 @@ own-lp-power:
 		--out $(LP_CHECK_OUT)/clock_tree/release_1_3 --label "release 1.3"
 	$(CHECK_PYTHON) lp/clock_report.py --compare $(LP_CHECK_OUT)/clock_tree/release_1_0/clock_report.json \
 		$(LP_CHECK_OUT)/clock_tree/release_1_3/clock_report.json --out $(LP_CHECK_OUT)/clock_tree
+
+# Antenna check of the final GDS with a stricter copy of the kit's deck, which reads the gates and diffusion of the
+# pad cells that the sign-off's check, reading the I/O LEF, cannot see (about 40 minutes at 8 threads). The cases,
+# in CI, build small layouts from the kit's GDS, one of which must fail.
+LP_CHECK_GDS ?= $(LP_CHECK_FINAL)/lodicule_m13.gds
+ANTENNA_GDS_THREADS ?= 8
+ANTENNA_GDS_CASES := bare pad_plate gate_plate gate_plate_diode
+
+own-lp-antenna-gds:
+	$(CHECK_PYTHON) scripts/checks/antenna_gds.py --gds $(LP_CHECK_GDS) --top lodicule_m13 \
+		--threads $(ANTENNA_GDS_THREADS) --out $(LP_CHECK_OUT)/antenna_gds
+
+check-antenna-gds-cases:
+	@failed=""; \
+	for case in $(ANTENNA_GDS_CASES); do \
+		$(CHECK_PYTHON) scripts/checks/antenna_gds.py --case $$case --threads 2 \
+			--out $(LP_CHECK_OUT)/antenna_gds_cases/$$case > /dev/null 2>&1 || failed="$$failed $$case"; \
+		tail -1 $(LP_CHECK_OUT)/antenna_gds_cases/$$case/result.txt 2>/dev/null || echo "check-antenna-gds-case $$case: no result"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "antenna GDS cases failed:$$failed"; exit 1; fi

@@ -500,8 +500,11 @@ the flow and of the checks that release 1.3 relies on.
        ``c2p`` pins of sg13g2_IOPadOut16mA, which drive thin-oxide gates in the pads' level shifters.
      - medium
      - ``flow/groute.tcl`` puts a diode on the core edge nearest each pad input, as at the macro pins, and stops if
-       it does not place 27.
-     - ``build/lp/logs/groute.log`` (``pad antenna diodes 27``) and the final netlist.
+       it does not place 27. ``make own-lp-antenna-gds`` checks the final GDS with a stricter copy of the kit's
+       antenna deck, which reads the pad cells' own gates and diffusion; in the pad, the ``c2p`` net joins
+       3.66 um2 of gate and 4.50 um2 of diffusion, which the deck counts as a diode.
+     - ``build/lp/logs/groute.log`` (``pad antenna diodes 27``), the final netlist, ``make own-lp-antenna-gds`` on
+       r36's GDS and ``make check-antenna-gds-cases`` in CI.
    * - F15
      - ECO round 4 changed a delay cell to the next size before measuring it, and on a setup miss it left that size
        in place, or the first size when even that missed, while ``eco_hold.txt`` named the last size that passed.
@@ -519,7 +522,8 @@ the flow and of the checks that release 1.3 relies on.
        ``scripts/checks/merge_proof.tcl`` proves the pairs equal from reset. The rtl check pairs the last three
        itself, so ``[[retimed]]`` names only the 2-bit ``s2_take``: named as the single bit ``s2_take[1]``, which the
        netlist no longer has, the check proved bits 7 to 9 of the 27 contexts without the merge and failed on all 81
-       (run r36). What ``s2_take[0]`` feeds therefore still rests on the random runs.
+       (the rtl check runs in r36's record); with ``s2_take`` alone r36's sign-off proves 11,394 of 11,394
+       registers. What ``s2_take[0]`` feeds therefore still rests on the random runs.
      - ``make own-lp-merges`` in CI and in ``make own-checks-lp``: the proof, the netlist against the list, and a wrong
        pair that must be refuted.
    * - F17

@@ -276,13 +276,12 @@ worst setup and hold slack of every mode and corner are release 1.0's. The paths
 setup at the slow corner.
 
 Release 1.3 is a new layout of release 1.2's function on release 1.0's die, with the same pads in the same order, so
-a board sees the same pins, port budgets and supplies and a lower supply current. Its signed-off layout (release
-run r34) draws 85.6 mW on the workload against release 1.0's 117.3 mW; without the pads' 8.9 mW, the core supply
-carries about 64 mA at 1.2 V in place of 90 mA. The port registers' clock arrivals spread by at most 0.63 ns
-(release 1.0: 0.98 ns; the specification allows 1.2 ns), so the output timing at the pins stays within release
-1.0's budgets, which the sign-off holds in func, shift and capture. The RTL mends of ``doc/design_review.rst`` rows C12 to C14 and the
-antenna diodes at the output pad inputs go into a new layout of release 1.3 (run r35), which is not signed off yet,
-so the figures here are those of r34's layout.
+a board sees the same pins, port budgets and supplies and a lower supply current. Its signed-off layout (run r36,
+with the RTL mends of ``doc/design_review.rst`` rows C12 to C14 and antenna diodes at the output pad inputs) draws
+86.5 mW on the workload against release 1.0's 117.3 mW; without the pads' 8.9 mW, the core supply carries about
+65 mA at 1.2 V in place of 90 mA. The port registers' clock arrivals spread by at most 0.84 ns (release 1.0:
+0.98 ns; the specification allows 1.2 ns), so the output timing at the pins stays within release 1.0's budgets,
+which the sign-off holds in func, shift and capture.
 
 Test
 ----
@@ -575,15 +574,21 @@ remains open lies outside the sign-off checks:
 * The pad-ring supplies were not analysed for IR drop or current, the current of the pad cells is left out of the
   core analysis, and simultaneous switching of the outputs has not been looked at. The power figure leaves out
   glitch power, because its activity comes from a simulation without cell delays.
-* The antenna check cannot see the inputs of ``sg13g2_IOPadOut16mA`` or the bond pads, whose LEF gives no gate
-  area. The flow now puts an antenna diode on the core edge beside each of the 27 ``c2p`` inputs, as at the macro
-  inputs, so that those nets are protected, though still not measured. The layouts of releases 1.0 to 1.2 and r34's
-  layout of release 1.3 have no such diodes. DRC and LVS treat the kit's macros and pad cells as black boxes, and
-  DRC left out 888 markers where a bond pad meets its I/O cell.
-* The release run's DRC ran the kit's main rules alone (591 rules), since the sign-off command leaves out the kit's
+* The sign-off's antenna check cannot see the inputs of ``sg13g2_IOPadOut16mA`` or the bond pads, whose LEF gives
+  no gate area. In release 1.3 (r36) an antenna diode stands on the core edge beside each of the 27 ``c2p`` inputs,
+  as at the macro inputs, and an own check of the GDS with a stricter copy of the kit's deck, which reads the pad
+  cells' own layout, finds no marker in the pads: the pad's ``c2p`` net joins 3.66 um2 of gate and 4.50 um2 of
+  diffusion, which the deck counts as a diode. The same check finds one net in the core at a ratio of 200.52
+  against the kit's 200 (the input of ``u_core/u_tx_m12/fanout4340``), which the sign-off's check passes. The
+  layouts of releases 1.0 to 1.2 have no diodes at the pad inputs, and the GDS check has not run on them. DRC and
+  LVS treat the kit's macros and pad cells as black boxes, and DRC left out 888 markers where a bond pad meets its
+  I/O cell.
+* The release runs' DRC ran the kit's main rules alone (591 rules), since the sign-off command leaves out the kit's
   extra rules in a release of over 10,000 cells. The main and extra rules together (863 rules) ran in r24 on a GDS
-  whose records equal r25's except the 614 date stamps of the library and its cells, and found no violation.
+  whose records equal r25's except the 614 date stamps of the library and its cells, and in r36 on release 1.3's
+  GDS (``signoff run --only drc`` without ``--release``), and found no violation either time.
 * The crossing check did not search shift mode (it searched func and, for release 1.1, capture), and equivalence
   was proven with ``scan_en`` and ``test_mode`` at 0.
-* Setup meets by 0.008 ns at the slow corner, so beyond that the 0.22 ns of clock uncertainty is the only margin
-  that the jitter of the ``clk_core`` source and the other margins share at that corner (`Clocks`_).
+* Setup meets by 0.008 ns at the slow corner in release 1.0 and by 0.022 ns in release 1.3 (r36), so beyond that
+  the 0.22 ns of clock uncertainty is the only margin that the jitter of the ``clk_core`` source and the other
+  margins share at that corner (`Clocks`_).

@@ -500,3 +500,14 @@ something are beside this file.
      - 0
      -
      - r35
+   * - release 1.3 layout with the mends: fanout split by pin name, ECO rounds as make stages, round 4 setup
+       sizing; record and release run
+     - release 1.2's function with the mends
+     - SIGNOFF PASS lodicule_m13-lp with --release, 31 checks; 86.48 mW
+     - +0.022
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 2.171
+     - r36

@@ -28,19 +28,19 @@ lodicule_m13-capture,synth_cells,51877
 lodicule_m13-capture,timed_endpoints,103379
 lodicule_m13-capture,wire_length_um,5.1624e+06
 lodicule_m13-lp,bench_ds3_mbps,134.217
-lodicule_m13-lp,cell_area_um2,1.29313e+06
+lodicule_m13-lp,cell_area_um2,1.29335e+06
 lodicule_m13-lp,core_area_um2,3.74562e+06
 lodicule_m13-lp,die_area_um2,7.08156e+06
-lodicule_m13-lp,excepted_endpoints,52329
+lodicule_m13-lp,excepted_endpoints,52354
 lodicule_m13-lp,exceptions,27
-lodicule_m13-lp,hold_slack_ns,0.032547
+lodicule_m13-lp,hold_slack_ns,0.032359
 lodicule_m13-lp,max_delays_ns,77
 lodicule_m13-lp,period_ns,7.4511
-lodicule_m13-lp,power_mw,85.6317
-lodicule_m13-lp,setup_slack_ns,0.11832
-lodicule_m13-lp,synth_cells,45006
-lodicule_m13-lp,timed_endpoints,104672
-lodicule_m13-lp,wire_length_um,4.76829e+06
+lodicule_m13-lp,power_mw,86.4784
+lodicule_m13-lp,setup_slack_ns,0.022037
+lodicule_m13-lp,synth_cells,45016
+lodicule_m13-lp,timed_endpoints,104704
+lodicule_m13-lp,wire_length_um,4.81845e+06
 lodicule_m13-plm,bench_ds3_mbps,134.217
 lodicule_m13-plm,cell_area_um2,1.42758e+06
 lodicule_m13-plm,core_area_um2,3.74562e+06

@@ -6,52 +6,50 @@ bus, in both directions. The chip is one flat level, `lodicule_m13`, on IHP SG13
 core with ten SRAM macros and about 45,000 standard cells, clocked at 134.208 MHz. Six time-sliced engines move two
 bits of one channel per cycle in a fixed rotation.
 
-![Routed chip](runs/r34_layout.png)
+![Routed chip](runs/r36_layout.png)
 
-The routed chip of release 1.3 from run r34: the pad ring with its bond pads, the two stacks of four macros at the
+The routed chip of release 1.3 from run r36: the pad ring with its bond pads, the two stacks of four macros at the
 south corners, u_cnt_ram at the north-west and u_rx_hunt3 beside the empty keep-out at the north-east corner.
 
-**Status: release 1.3 is the delivered release, and this tree builds it alone. Its signed-off layout is still
-that of run r34, which predates the RTL mends of rows C12 to C14 and the flow repairs of rows F14 and F15. Run r35
-laid out the mended release 1.3 again up to the last ECO round, which did not converge and was stopped, with setup
-0.091 ns short at the slow corner after round 3. The sign-off command's bench, coverage and mutants pass on the
-mended RTL, but no sign-off check has run on the new layout, so the mended release 1.3 is not signed off.
-Releases 1.0, 1.1 and 1.2 keep the layouts of runs r25 to r29, which `make signoff` built and signed off at commit
-77d0ef8 (section Releases 1.0 to 1.2).** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a
-report, a review or a failing test, and `doc/design_review.rst` gives it for each. Rows C12 to C14 are the latest:
-transmit slips of several DS1s at once are all counted, missing J1 markers count no J1 move and raise LOM only
-after 1,566 bytes without one, and REI-P values of 9 to 15 count nothing. Only release 1.3 takes them.
+**Status: release 1.3 is the delivered release, and this tree builds it alone. Run r36 laid it out with the RTL
+mends of rows C12 to C14 and the flow repairs of rows F14 to F17, and signed it off: SIGNOFF PASS with `--release`,
+31 checks passed and none open, and every own check passed, the antenna check of the GDS in a run of its own
+(`runs/r36_release_1_3.rst`). Releases 1.0, 1.1 and 1.2 keep the layouts of runs r25 to r29, which `make signoff`
+built and signed off at commit 77d0ef8 (section Releases 1.0 to 1.2).** RTL freeze is declared: from run r07 on, an RTL change needs a reason from a report, a review or a
+failing test, and `doc/design_review.rst` gives it for each. Rows C12 to C14 are the latest: transmit slips of
+several DS1s at once are all counted, missing J1 markers count no J1 move and raise LOM only after 1,566 bytes
+without one, and REI-P values of 9 to 15 count nothing. Only release 1.3 takes them.
 
 ## Targets and results
 
-The function rows are those of release 1.3's mended RTL, from the CI run of commit 189ea81. The layout rows are
-those of r34's signed-off layout of release 1.3, from before the mends, since r35's layout has not been signed off.
+Every row is release 1.3's, with the mends, from r36's release run (`make signoff SIGNOFF_ARGS=--release` at commit
+b8ea0b0), except the unit benches of the mends, which only CI runs, and where a row names another run of r36.
 
 | target | required | measured | run |
 |---|---|---|---|
-| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | CI at 189ea81 |
-| Bench on the RTL | every run passes | 12 of 12 items of the sign-off's bench on release 1.3's mended copy, c2_equipped and ds3_hunt among the runs | CI at 189ea81 |
-| Unit benches of the latest mends | fail on the earlier RTL, pass now | 3 of 3: slips 28 per DS3 after reset (12 before), no J1 move for missing markers with LOM on the 1,566th byte (4 moves before), REI-P 8 of 17 SPEs (15 before) | CI at 189ea81 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% on the mended copy; the survivors are listed in `tb/README.rst` | CI at 189ea81 |
-| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches on the mended copy | CI at 189ea81 |
-| Gate-level simulation | synthesized and final netlists, random starts | passes | r34 |
-| Standard cells | about 31,000 planned | 44,951 at synthesis of the mended copy (41,205 without buffers and ties) at VISIT_BITS = 2; 45,006 in r34 | r35, r34 |
-| Utilization | 52% fixes the core | 51.34% at the floorplan on release 1.0's core of 1,935.36 um and die of 2,661.12 um (die area 7,081,560 um2, the goal's limit); 57.97% final | r35, r34 |
-| Power on the workload, typical corner, func mode | at most 100 mW (release 1.3's goal) | 85.6 mW (release 1.0: 117.3 mW) | r34 |
-| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.118 ns in func, +10.675 ns in shift and capture | r34 |
-| Hold, every mode and corner | WNS >= 0 | +0.033 ns | r34 |
-| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r34 |
-| Crossings, equivalence, RTL against netlist, structure | pass | pass, with the whole buses of `[[retimed]]` that row F16 replaces | r34 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | r34 |
-| Clock pin slew at the typical corner; port skew | at most 150 ps; 1.2 ns | 117.8 ps; 0.626 ns | r34 |
-| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 0.77% (9.2 mV) | r34 |
-| Decap, spare cells | at least 300 pF, spread; at least 1.5%, every point within 200 um | pass (own checks) | r34 |
-| Floorplan and scan targets | keep-out empty, pads on their sides, macros' orientation and stacks, chains balanced | every item passes on r35's placed database, chains of 1,421 to 1,423 flops (`make lp-check-floorplan`) | r35 |
-| Scan shift and MBIST on the netlist | every chain and every port | pass (own checks) | r34 |
-| Signal routing layers | Metal1 to Metal5 | the sign-off's routing check and `make check-routing-layers` pass | r34 |
-| Antenna | clean | 0 nets by the sign-off's check, which sees no gate on the macro and output pad inputs (r34 has diodes at the macro inputs only; r35's flow adds the 27 pad inputs) | r34 |
-| DRC | clean, fill legal | 0 violations (kit's main rules; the extra rules ran in r33 on the same layout) | r34 |
-| LVS | clean | 25 of 25 items | r34 |
+| DS3 throughput on the sustained workload (`bench_ds3_mbps`) | at least 134.0 Mb/s | 134.217 Mb/s | r36 |
+| Bench on the RTL | every run passes | 12 of 12 items of the sign-off's bench, c2_equipped and ds3_hunt among the runs | r36 |
+| Unit benches of the latest mends | fail on the earlier RTL, pass now | 3 of 3: slips 28 per DS3 after reset (12 before), no J1 move for missing markers with LOM on the 1,566th byte (4 moves before), REI-P 8 of 17 SPEs (15 before) | CI at b8ea0b0 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0%; the survivors are listed in `tb/README.rst` | r36 |
+| Coverage | 90% of lines and branches | 97.5% lines, 95.4% branches | r36 |
+| Gate-level simulation | synthesized and final netlists, random starts | 14 of 14 items | r36 |
+| Standard cells | about 31,000 planned | 45,016 at synthesis by the sign-off's count (41,205 without buffers and ties) at VISIT_BITS = 2 | r36 |
+| Utilization | 52% fixes the core | 51.34% at the floorplan on release 1.0's core of 1,935.36 um and die of 2,661.12 um (die area 7,081,560 um2, the goal's limit); 57.97% final | r36 |
+| Power on the workload, typical corner, func mode | at most 100 mW (release 1.3's goal) | 86.5 mW (release 1.0: 117.3 mW) | r36 |
+| Setup, slow corner with OCV, 0.22 ns uncertainty | WNS >= 0 | +0.022 ns in func, +10.560 ns in shift and capture | r36 |
+| Hold, every mode and corner | WNS >= 0 | +0.032 ns | r36 |
+| Port budgets, exceptions, unconstrained endpoints | as the limits | sdc, constrained and exceptions pass | r36 |
+| Crossings, equivalence, RTL against netlist, structure | pass | pass; the RTL check proves 11,394 of 11,394 registers with `s2_take` of `rx_m12` alone in `[[retimed]]` (row F16) | r36 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | pass | r36 |
+| Clock pin slew at the typical corner; port skew | at most 150 ps; 1.2 ns | 126.5 ps; 0.842 ns | r36 |
+| Static IR drop at the peak workload's power | at most 1.6% (2% at 1.25 times) | 0.82% (9.8 mV) | r36 |
+| Decap, spare cells | at least 300 pF, spread; at least 1.5%, every point within 200 um | pass (own checks) | r36 |
+| Floorplan and scan targets | keep-out empty, pads on their sides, macros' orientation and stacks, chains balanced | every item passes on the placed and the final database, chains of 1,421 to 1,423 flops (`make lp-check-floorplan`, own checks) | r36 |
+| Scan shift and MBIST on the netlist | every chain and every port | pass (own checks and hand-off) | r36 |
+| Signal routing layers | Metal1 to Metal5 | the sign-off's routing check and `make check-routing-layers` pass | r36 |
+| Antenna | clean | 0 nets over the rules by the sign-off's check, which judges every gate that a LEF gives an area, the SRAM inputs among them. It does not see the 27 output pad inputs (`c2p`), whose LEF gives none: each has a diode beside it. The own check of the GDS (`make own-lp-antenna-gds`), a stricter copy of the kit's deck that reads the pad cells' gates and diffusion, finds no marker in the 79 pad cells and one net at a ratio of 200.52 against the kit's 200, inside the limit of 220 that the sign-off command's notes on that deck let stand (the input of `u_core/u_tx_m12/fanout4340`), which the sign-off's check passes | r36 |
+| DRC | clean, fill legal | 0 violations: the kit's 591 main rules in the release run, and its 863 main and extra rules in a run of the DRC check alone on the same GDS | r36 |
+| LVS | clean | 25 of 25 items | r36 |
 
 The shared flow came to release 1.0's figures in steps, and release 1.3 starts from it. r09 fitted the flow's wire estimates to the extraction,
 balanced the clock gates against the ungated registers and gave each spare cell its own tie cell
@@ -93,7 +91,8 @@ database, each of which must pass or fail on its own items (`make lp-check-floor
 register merges of `rx_m12` and holds the synthesized netlist to them (`make own-lp-merges`). Last, it runs the
 routing-layer check on copies of the placed database (`make check-routing-layers-cases`), where the copy with a
 TopVia1 and a TopMetal1 wire must fail, the pad list check on the committed list and on nine changed copies of the
-list or the pinout (`make check-pad-list-cases`), each of which must fail, the new vector case of release 1.2 on the
+list or the pinout (`make check-pad-list-cases`), each of which must fail, the GDS antenna check on four small
+layouts built from the kit's GDS, of which the plate on a cell input must fail (`make check-antenna-gds-cases`), the new vector case of release 1.2 on the
 RTL without release 1.2's patches, which must fail on its PLM reads alone (`make check-plm-mustfail`), and the
 patched model's tests with its vectors against the patched ones (`make check-plm-cases`).
 
@@ -101,7 +100,7 @@ patched model's tests with its vectors against the patched ones (`make check-plm
 tree of its own taken from commit 77d0ef8 (build/release_1_0), since release 1.3's `[frozen]` table starts from
 release 1.0's final database and its own power and clock tree comparison reads release 1.0's layout and power. It
 then runs the sign-off command's power check alone on release 1.0, the sign-off command on lodicule_m13-lp with
-`LP_SIGNOFF_JOBS` jobs (default 10) and last release 1.3's own checks (`make own-checks-lp`). It fails if the
+`LP_SIGNOFF_JOBS` jobs (default 10; r36 used 14) and last release 1.3's own checks (`make own-checks-lp`). It fails if the
 sign-off run, the power run or any own check fails. `SIGNOFF_ARGS=--release` holds the run to the release bars and
 compares its figures with `runs/signoff.csv`, and `SIGNOFF_ARGS=--record` writes that file instead. A run without
 `--release` also runs the kit's extra DRC rules, which adds most of an hour. Times on 8 threads are given in the
@@ -117,13 +116,14 @@ Release 1.3 section.
 | `own-lp-merges` | the proof of the four register merges of `rx_m12` on the RTL, the synthesized netlist against `scripts/checks/merges.toml`, and a wrong pair that must be refuted (in CI) |
 | `release-1.0` | release 1.0's layout in build/release_1_0, from a tree of commit 77d0ef8 at 8 threads, for `[frozen]` and the comparison |
 | `signoff` | the above, the sign-off of lodicule_m13-lp and release 1.3's own checks |
-| `own-checks-lp` | release 1.3's own checks on its final layout: scan shift through every chain, the four-state run, MBIST on the netlist, utilization, the floorplan and scan targets, decap, spares, clocks, routing layers of the signal wiring, the register merges, the pad list against release 1.0's, and the power and clock tree reports of releases 1.0 and 1.3 side by side |
+| `own-checks-lp` | release 1.3's own checks on its final layout: scan shift through every chain, the four-state run, MBIST on the netlist, utilization, the floorplan and scan targets, decap, spares, clocks, routing layers of the signal wiring, the register merges, the pad list against release 1.0's, the power and clock tree reports of releases 1.0 and 1.3 side by side, and the antenna check of the GDS (`make own-lp-antenna-gds`, about 40 minutes) |
 | `handoff` | release 1.3's hand-off in build/handoff_1_3, described below |
 | `lp-enables` | the enable groups of release 1.3's function and their duty on the workload (`lp/enables.py`) |
 | `synth`, `floorplan`, `pdn`, `place`, `cts`, `repair`, `decap`, `groute`, `droute`, `finish` | the shared stages, one Tcl script and one checkpoint per stage; alone they build the current RTL with release 1.0's scripts in build/flow |
-| `eco` | ECO on the routed layout, round 1: setup sizing, buffers beside overloaded gates, hold, slew sizing, antennas, a buffer where diodes put a net over fanout 8, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; round 4 (release 1.3): clock nets over the fanout limit, slow clock pins and delay cells at the hold endpoints left (`flow/eco_hold.tcl`) |
+| `eco` | ECO on the routed layout, each round a stage of its own with its database in its own folder, so that a change restarts from the round it touches. Round 1: setup sizing, buffers beside overloaded gates, hold, slew sizing, antennas, a buffer where diodes put a net over fanout 8, fill; round 2, on round 1's extraction: clock delay cells and sink buffers (`flow/eco_clock.tcl`); round 3, on round 2's extraction: hold repair; round 4 (release 1.3): clock nets over the fanout limit, setup sizing of the paths under the setup margin, slow clock pins and delay cells at the hold endpoints left (`flow/eco_hold.tcl`). After each reroute the fanout split moves the farthest loads of a net over 8 to a new buffer, and stops the flow if a net keeps its count |
 | `gds`, `views` | the final GDS with density fill and the seal ring, and the hand-off views: LEF and netlist, the SDC of each mode and the Liberty and SPEF of each corner, each mode and corner in an OpenROAD session of its own, checked against `constraints/` and the corners |
 | `check-routing-layers-cases` | the routing-layer check on copies of a placed database: unchanged, with legal wiring, with wiring above Metal5 and cut short, the last two of which must fail (in CI on release 1.3's) |
+| `own-lp-antenna-gds`, `check-antenna-gds-cases` | the final GDS checked with a stricter copy of the kit's antenna deck, made at run time, which reads the gates and diffusion of the pad cells that the sign-off's check cannot see; and four small layouts built from the kit's GDS, each of which must pass or fail as its case says (`scripts/checks/antenna_gds.py`, in CI) |
 | `pad-list`, `check-pad-list-cases` | `doc/pad_list.rst` from a final database, held to the pinout of `doc/interface.rst`, `doc/specification.rst` and the pad plan in `flow/settings.tcl`; the check on the committed list and on changed copies, which must fail (in CI) |
 | `check-plm-mustfail`, `check-plm-cases` | the vector case of release 1.2 on the RTL without its patches, which must fail on its PLM reads alone, and the patched model's tests and vectors (in CI) |
 | `plm-cases-patch` | regenerates `eco/plm/cases.patch` from the patched model |
@@ -152,26 +152,25 @@ takes about six minutes. `HANDOFF_RELEASE=1.0`, `1.1` and `1.2` collect the earl
 
 Release 1.3 is release 1.2's function (the copy that `make plm-src` writes, ID 0x4D130102) with the RTL mends of
 rows C12 to C14, in a layout of lower power on release 1.0's die, pad ring, pins and pin order, so that it drops into
-release 1.0's package and board. Run r35 (`runs/r35_release_1_3.rst`) began to lay it out at 8 threads from the RTL
-of commit 2ccfc53 and the flow of commit 262814e, and was stopped in the last ECO round, before its GDS. No
-sign-off check has run on its layout. The last signed-off layout of release 1.3 is r34's (`runs/r34_release_1_3.rst`, SIGNOFF PASS with
-`--release`, 85.6 mW), made from commit 74f9972 without the mends and the flow repairs. Its figures against release
-1.0's:
+release 1.0's package and board. Run r36 (`runs/r36_release_1_3.rst`) laid it out at 8 threads from the RTL of
+commit 2ccfc53 and the flow of commit be32b7f, recorded its figures with `--record` and signed it off with
+`--release` at commit b8ea0b0: SIGNOFF PASS, 31 checks passed, none open, and every own check passed. Its figures
+against release 1.0's:
 
-| figure | release 1.0 (r25; sign-off figures of r29) | release 1.3 (r34) |
+| figure | release 1.0 (r25; sign-off figures of r29) | release 1.3 (r36) |
 |---|---|---|
-| power on the workload, typical corner, func mode | 117.3 mW | 85.6 mW (goal at most 100 mW) |
-| clock, sequential, combinational, macro, pad power | 39.8, 40.8, 10.6, 17.2, 8.9 mW | 20.3, 29.2, 10.1, 17.1, 8.9 mW |
-| clk_core network power (gates, tree, sinks), own report | 39.2 mW | 19.9 mW |
-| clk_core insertion delay at slow, min / mean / max | 2.970 / 3.317 / 4.260 ns | 2.138 / 2.633 / 3.127 ns |
-| cells at synthesis (sign-off count); clock gates in the layout | 51,877; 189 | 45,006; 622 (621 from synthesis, one copy from repair) |
-| hold cells | 1,202 | 1,399 |
-| routed database before the ECO, setup at slow (TNS) | -0.550 ns (-5.942 ns) | -0.027 ns (-0.030 ns) |
-| setup at slow after the ECO, func / shift / capture | +0.008 / +9.782 / +9.782 ns | +0.118 / +10.675 / +10.675 ns |
-| hold at fast, every mode | +0.033 ns | +0.033 ns |
-| ECO clock delay cells | 2 | 0 (6 sink buffers beside slow clock pins) |
-| clock pin slew at typical; port skew | 124.6 ps; 0.981 ns | 117.8 ps; 0.626 ns |
-| utilization (sign-off), IR drop | 61.56%, 1.06% | 57.97%, 0.77% |
+| power on the workload, typical corner, func mode | 117.3 mW | 86.5 mW (goal at most 100 mW) |
+| clock, sequential, combinational, macro, pad power | 39.8, 40.8, 10.6, 17.2, 8.9 mW | 20.8, 29.1, 10.4, 17.2, 8.9 mW |
+| clk_core network power (gates, tree, sinks), own report | 39.2 mW | 20.4 mW |
+| clk_core insertion delay at slow, min / mean / max | 2.970 / 3.317 / 4.260 ns | 2.239 / 2.656 / 3.451 ns |
+| cells at synthesis (sign-off count); clock gates in the layout | 51,877; 189 | 45,016; 622 (621 from synthesis, one copy from repair) |
+| hold cells | 1,202 | 1,468 |
+| routed database before the ECO, setup at slow (TNS) | -0.550 ns (-5.942 ns) | -0.122 ns (-2.492 ns) |
+| setup at slow after the ECO, func / shift / capture | +0.008 / +9.782 / +9.782 ns | +0.022 / +10.560 / +10.560 ns |
+| hold at fast, every mode | +0.033 ns | +0.032 ns |
+| ECO clock cells | 2 | 22 (14 skew cells ahead of `tx_writer`'s write pointer, 8 sink buffers) |
+| clock pin slew at typical; port skew | 124.6 ps; 0.981 ns | 126.5 ps; 0.842 ns |
+| utilization (sign-off), IR drop | 61.56%, 1.06% | 57.97%, 0.82% |
 | DRC, LVS, antenna | 0, 25 of 25, 0 | 0, 25 of 25, 0 |
 
 Where release 1.0's 117.3 mW go, and why these measures, is in `runs/r30_power_plan.rst`: 80 mW are clocking, 36.4
@@ -196,43 +195,52 @@ build/lp, 8 threads):
   holds the workload's power to at most 100 mW, and has the modes func, shift and capture and a `[frozen]` table
   that keeps release 1.0's pins, pin order and outline. `make own-checks-lp` runs release 1.0's own checks on
   release 1.3's layout, the floorplan and scan targets with every item judged, the merge proof, the pad list against
-  release 1.0's, and the power and clock tree reports of both releases side by side (`lp/power_breakdown.py`,
-  `lp/clock_report.py`).
+  release 1.0's, the power and clock tree reports of both releases side by side (`lp/power_breakdown.py`,
+  `lp/clock_report.py`) and the antenna check of the GDS.
 
-r35's synthesis gave 44,951 cells (r34: 45,006), and its placed database passes every floorplan and scan item. Its
-routed database before the ECO read -0.147 ns of setup at the slow corner (TNS -3.797 ns; r34: -0.027 ns). ECO
-rounds 1 and 2 brought setup to +0.010 ns, and the hold repair of round 3 and its reroute took it to -0.091 ns (TNS
--0.109 ns), which round 4, a hold round, does not repair. Round 4 split two clock nets over the fanout limit and put
-two delay cells ahead of hold endpoints, each within its setup guard, but the fanout split after its reroute found
-the same two nets of `rx_m12` at 9 loads in each of three passes, added a buffer each time, and was stopped. The
-figures by stage are in its record.
+r36's routed database before the ECO read -0.122 ns of setup at the slow corner (TNS -2.492 ns). ECO rounds 1 and 2
+brought it to +0.009 ns and round 3's hold repair kept it there. Round 4 split two clock nets over the fanout limit
+(9 and 16 loads, three sg13g2_buf_16), sized the paths under its setup margin and put two delay cells ahead of hold
+endpoints, for +0.022 ns of setup and +0.032 ns of hold at sign-off. The figures by stage are in its record.
 
 From a clean checkout of this tree with an empty build folder (or a link to one),
 
-    make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record
-    make handoff PAD_LIST_RUN=<run>
+    make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
+    make handoff PAD_LIST_RUN=r36
 
-builds r35's layout and release 1.0's beside it and signs off release 1.3 with its own checks, writing the record of
-the new layout; a later run with `SIGNOFF_ARGS=--release` compares with it. That run has not been made: r35 took its
-first steps by hand, as its record says, and was stopped in its ECO. With r35's setup miss, such a run would stop
-at the sign-off's slack check. `runs/signoff.csv` still holds r33's figures of r34's layout.
+builds r36's layout and release 1.0's beside it, signs off release 1.3 with `--release` against `runs/signoff.csv`
+and runs its own checks, then collects the hand-off (`runs/r36_handoff_1_3/`: 97 files, 434.0 MB, verdict PASS).
+r36 itself reused r35's databases up to decap, whose inputs had not changed, and ran its flow, record run and
+release run as its record says; `make signoff` took 1 hour 12 minutes with the flow up to date, and the flow from
+global route to the views 2 hours 35 minutes, on 8 threads. The antenna check of the GDS joined the own checks after
+r36's `make signoff` and adds about 45 minutes to it (47 minutes alone at 6 threads).
 
 Limits and open points of release 1.3:
 
 - Release 1.3 reads release 1.2's ID, because its registers are release 1.2's and the bench is locked. Software
-  tells the designs apart by the ID, and only the package marking tells the silicon of releases 1.2 and 1.3 apart,
-  and r35's layout reads the same ID as r34's, without and with the mends of rows C12 to C14.
-- No sign-off check has run on r35's layout, nor a run with `--record` or `--release`, and no hand-off was
-  collected from it. The `[[retimed]]` entries
-  now name single bits, and no rtl check has read them yet; the own merge proof passes (`make own-lp-merges`).
-- The sign-off's antenna check sees no gate on the 27 output pad inputs or on the macro pins, whose abstracts carry
-  no antenna data. Their nets are protected by diodes, not measured.
-- r35's layout needs a setup repair of about 0.1 ns at the slow corner on its routed database, as a scripted stage,
-  before its sign-off, and the fanout split of ECO round 4 needs a bound on its passes and a check that each pass
-  lowers the count; the cause of its repeats was not found.
-- From r34's layout, not yet read on r35's: nine tree buffers drove nothing (0.018 mW together), the SPI clock's
-  tree was deeper than release 1.0's (13 levels against 5), the own clock report read 0.420 ns of slew at the input
-  of one leaf buffer, which no check holds (row F13), and power recovery by downsizing after route was not tried.
+  tells the designs apart by the ID, and only the package marking tells the silicon of releases 1.2 and 1.3 apart.
+- Setup has 0.022 ns to spare at the slow corner, on a path of `tx_writer` (`write_region[1]` to `wr_ptr[404]`)
+  whose clock pins ECO round 2 delayed. A small change to the design or the flow can move the result by a tenth of
+  a nanosecond.
+- `[[retimed]]` names the whole 2-bit `s2_take` of `rx_m12`, since its merged bit 1 alone matches no register of
+  the netlist, so what its bit 0 feeds rests on the random runs, not on the proof (row F16). The own merge proof
+  (`make own-lp-merges`) proves the merge itself.
+- The sign-off's antenna check does not see the 27 output pad inputs, whose LEF gives no gate area; each has a
+  diode beside it. The own GDS check stands in for them: it finds no marker in the pad cells, where the kit's
+  deck counts the c2p net's own 4.50 um2 of diffusion as a diode. It finds one net over the kit's ratio of 200
+  (200.52, at the input of `u_core/u_tx_m12/fanout4340`), which it lets stand up to 220 as the sign-off command's
+  notes on that deck do; the sign-off's check passes the net. r36's `make signoff` ran before this check was in
+  the own checks, which it ran alone afterwards (47 minutes at 6 threads). Its cases see the metal ratio item
+  fail; its pad cell item has not been seen to fail, since no case puts a marker inside a pad.
+- The flow's own timing gives no parasitics to two nets whose names hold a slash (`clone_1_u_core/_18217_`,
+  `clonenet_1_u_core/_08891_`; OpenSTA's STA-1650), so the ECO's slack can differ from the sign-off's on their
+  paths; the sign-off annotates every loaded net.
+- Five clock tree nets drive nothing (three of `clk_core`, two of `clk_tb`); the SPI clock's tree is deeper than
+  release 1.0's (13 levels against 5); the own clock report reads 0.500 ns of slew at the input of one leaf buffer
+  at the typical corner, which no check holds (row F13); power recovery by downsizing after route was not tried.
+- The sign-off command leaves the kit's extra DRC rules out of a release of over 10,000 cells, so r36's release run
+  checked its 591 main rules. `signoff run --only drc` without `--release` on the same GDS ran all 863 and found no
+  violation (2 hours at 8 jobs).
 
 ## Releases 1.0 to 1.2
 
@@ -247,10 +255,10 @@ release 1.2 (`eco/plm.mk`, `eco/plm_checks.mk`, `eco/plm_*.py` and `eco/plm_*.tc
     git checkout 77d0ef8
     make signoff RELEASES="1.0 1.1 1.2" THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release
 
-The patches in `eco/plm/` still make release 1.3's copy of the RTL. The three configurations here list the four
-merged bits of `rx_m12` in `[[retimed]]`, as release 1.3's does; at 77d0ef8 they list the whole buses `s2_take`,
-`s2_lane_slot`, `s1_addr` and `s2_addr`, so the sign-off runs of releases 1.0 to 1.2 left those buses' cones to the
-random runs (`doc/design_review.rst` row F16). The sections below describe these releases as that commit builds them.
+The patches in `eco/plm/` still make release 1.3's copy of the RTL. The three configurations here name only
+`s2_take` of `rx_m12` in `[[retimed]]`, as release 1.3's does, and no sign-off run has read them with it; at 77d0ef8
+they list the whole buses `s2_take`, `s2_lane_slot`, `s1_addr` and `s2_addr`, so the sign-off runs of releases 1.0
+to 1.2 left those buses' cones to the random runs (`doc/design_review.rst` row F16). The sections below describe these releases as that commit builds them.
 
 ### Release 1.0
 
@@ -417,8 +425,8 @@ releases 1.0 and 1.1 stand.
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator 5, Icarus Verilog 13, KLayout with its Python module, ngspice, Python 3 and the IHP SG13G2 PDK under
 `$PDK_ROOT`. None of the kit's files are copied into the repository. The versions that made release 1.0 are listed in
-`runs/r25_release_1_0.rst`; releases 1.1 (r27), 1.2 (r29) and 1.3 (r34) were made with the same versions, and r34
-read the same checksums of the kit and the flow platform.
+`runs/r25_release_1_0.rst`; releases 1.1 (r27), 1.2 (r29) and 1.3 (r34, r36) were made with the same versions, and
+r34 and r36's hand-off session read the same checksums of the kit and the flow platform.
 
 ## Repository
 

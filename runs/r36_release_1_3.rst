@@ -246,7 +246,10 @@ What was not done, and what is known
   the sign-off's check judges their inputs. The own check's pad cell item has not been seen to fail, since no case
   puts a marker inside a pad.
 - ``[[retimed]]`` names the whole 2-bit ``s2_take``, so the logic that its bit 0 feeds rests on the random runs, not
-  on the proof. The configurations of releases 1.0 to 1.2 carry the same entry and were not run with it.
+  on the proof. The configurations of releases 1.0 to 1.2 carry the same entry. Release 1.0's netlist (commit
+  77d0ef8's tree, shared by release 1.1) has the same four merges (``make check-merges`` on it) and passes the rtl
+  check alone with that tree's configuration given ``s2_take`` as its only ``[[retimed]]`` register (11,391 of
+  11,391 registers in 231 s, ended 18:04); release 1.2's configuration was not run with it.
 - The flow's own timing gives no parasitics to two nets whose names hold a slash (``clone_1_u_core/_18217_`` and
   ``clonenet_1_u_core/_08891_``, OpenSTA's STA-1650); the sign-off's parasitics check found every loaded net
   annotated.

@@ -256,9 +256,13 @@ release 1.2 (`eco/plm.mk`, `eco/plm_checks.mk`, `eco/plm_*.py` and `eco/plm_*.tc
     make signoff RELEASES="1.0 1.1 1.2" THREADS=8 BACKEND_THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release
 
 The patches in `eco/plm/` still make release 1.3's copy of the RTL. The three configurations here name only
-`s2_take` of `rx_m12` in `[[retimed]]`, as release 1.3's does, and no sign-off run has read them with it; at 77d0ef8
-they list the whole buses `s2_take`, `s2_lane_slot`, `s1_addr` and `s2_addr`, so the sign-off runs of releases 1.0
-to 1.2 left those buses' cones to the random runs (`doc/design_review.rst` row F16). The sections below describe these releases as that commit builds them.
+`s2_take` of `rx_m12` in `[[retimed]]`, as release 1.3's does; at 77d0ef8 they list the whole buses `s2_take`,
+`s2_lane_slot`, `s1_addr` and `s2_addr`, so the sign-off runs of releases 1.0 to 1.2 left those buses' cones to the
+random runs (`doc/design_review.rst` row F16). In r36's session, on release 1.0's netlist in the tree of 77d0ef8
+(which releases 1.0 and 1.1 share), `make check-merges` found the same four merges as in release 1.3, and the rtl
+check alone, with that tree's configuration given `s2_take` as its only `[[retimed]]` register, proved 11,391 of
+11,391 registers equal to the RTL. Release 1.2's configuration has not been run with the entry. The sections below
+describe these releases as that commit builds them.
 
 ### Release 1.0
 
